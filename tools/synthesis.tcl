@@ -5,8 +5,11 @@ set platform /opt/orfs/flow/platforms/asap7
 
 set_thread_count 4
 
+# the grade's threshold voltages
+source flow/grade_$::env(GRADE).tcl
+
 # libraries, slow corner
-foreach vt {RVT LVT} {
+foreach vt $cell_vts {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
@@ -18,8 +21,9 @@ foreach macro {fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_1
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach vt $cell_vts {
+    read_lef $platform/lef/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+}
 foreach macro {fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_128x64} {
     read_lef $platform/lef/$macro.lef
 }

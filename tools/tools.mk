@@ -6,7 +6,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 UNMATCHED_NAME_MESSAGES = STA-0(363|366|471)|not found\.
 
 PLATFORM = /opt/orfs/flow/platforms/asap7
-KIT_LIBS = $(foreach vt,RVT LVT,\
+KIT_LIBS = $(foreach vt,RVT LVT SLVT,\
 	$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
