@@ -1,8 +1,27 @@
+# grade: 800 builds the 800 MHz level duxbury_fec, 1g the 1.0 GHz level
+# duxbury_fec_1g, each in its own build folder
+GRADE = 800
+LEVEL_800 = duxbury_fec
+LEVEL_1g = duxbury_fec_1g
+DESIGN_JSON_800 = design.json
+DESIGN_JSON_1g = designs/duxbury_fec_1g.json
+LEVEL = $(LEVEL_$(GRADE))
+ifeq ($(LEVEL),)
+$(error GRADE is 800 or 1g)
+endif
+DESIGN_JSON = $(DESIGN_JSON_$(GRADE))
+GRADE_SETTINGS = flow/grade_$(GRADE).tcl
+
 DESIGN = duxbury_fec
-BUILD = build/$(DESIGN)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+BUILD = build/$(LEVEL)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 NETLIST = $(BUILD)/synth/$(DESIGN).v
+
+# The constraints take the clk_core period from the environment, as sign-off
+# takes it from the mode's variables.
+CLK_CORE_PERIOD := $(shell python3 -c 'import json; print(round(1000 * next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_core")))')
+export CLK_CORE_PERIOD GRADE
 
 include tools/tools.mk
 
@@ -16,7 +35,7 @@ all: final views gds picture
 
 # synthesis
 $(BUILD)/synth.sum: FORCE
-	$(call content_stamp,$(RTL_FILES) design.json tools/synthesis.tcl tools/tools.mk constraints/func.sdc)
+	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) $(GRADE_SETTINGS) tools/synthesis.tcl tools/tools.mk constraints/func.sdc)
 
 $(NETLIST): $(BUILD)/synth.sum
 	rm -rf $(BUILD)/stages && mkdir -p $(@D)
@@ -26,7 +45,7 @@ $(NETLIST): $(BUILD)/synth.sum
 synth: $(NETLIST)
 
 # layout stages, each reading the database of the one before
-FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/procs.tcl constraints/func.sdc
+FLOW_COMMON = flow/settings.tcl $(GRADE_SETTINGS) $(DESIGN_JSON) flow/open.tcl flow/procs.tcl constraints/func.sdc
 
 define stage
 $(BUILD)/$(1).sum: $(2) FORCE
@@ -38,7 +57,7 @@ endef
 
 $(eval $(call stage,floorplan,$(NETLIST)))
 $(eval $(call stage,macros,$(BUILD)/floorplan.odb))
-$(eval $(call stage,pins,$(BUILD)/macros.odb))
+$(eval $(call stage,pins,$(BUILD)/macros.odb flow/pin_plan.csv))
 $(eval $(call stage,pdn,$(BUILD)/pins.odb))
 $(eval $(call stage,scan_swap,$(BUILD)/pdn.odb))
 $(eval $(call stage,place,$(BUILD)/scan_swap.odb))
@@ -96,9 +115,8 @@ views: $(VIEWS)
 
 # GDS of the final layout, with the macros as abstracts, since the kit has no
 # layout for them
-GDS_LIBRARIES = $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
-GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+GDS_LIBRARIES = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
 $(FINAL).gds: $(BUILD)/final.odb scripts/merge_gds.py
 	$(call run_logged,python3 scripts/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --top $(DESIGN) \

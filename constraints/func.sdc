@@ -1,9 +1,19 @@
 # functional mode, times in ps and loads in fF
 
+# clk_core period of the grade, from the mode's variables
+# The 800 MHz grade sets 1250 and the 1.0 GHz grade 1000. Every clk_core
+# bound below follows from it.
+if {![info exists ::env(CLK_CORE_PERIOD)]} {
+    error "CLK_CORE_PERIOD (clk_core period in ps) is not set"
+}
+set core_period $::env(CLK_CORE_PERIOD)
+set packet_period 1250
+set core_packet_bound [expr {min($core_period, $packet_period)}]
+
 # clocks
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_vec -period 1000 [get_ports clk_vec]
-create_clock -name clk_pkt -period 1250 [get_ports clk_pkt]
+create_clock -name clk_pkt -period $packet_period [get_ports clk_pkt]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -68,9 +78,9 @@ set_output_delay {*}$vector_outside -min 0 [get_ports {vec_out[*]}]
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_pkt [get_ports rst_pkt_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_pkt_n]
+set_max_delay $packet_period -ignore_clock_latency -from [get_ports rst_pkt_n]
 set_false_path -hold -from [get_ports rst_pkt_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
@@ -89,19 +99,19 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # apb handshake
 # The request crosses with its address and data held until it is acknowledged,
 # so the synchronizer and the held words need only one clk_core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # The response and its read data are held until pclk acknowledges them.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # output fifo
 # Gray pointers and the reset handshake cross through synchronizers, and each
-# word is read only after its pointer has arrived. One period keeps the pointer
-# bits within a cycle of each other.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pkt]
+# word is read only after its pointer has arrived. The bound is the shorter of
+# the two periods, so the pointer bits arrive within a cycle of the faster side.
+set_max_delay $core_packet_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pkt]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pkt]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks clk_core]
+set_max_delay $core_packet_bound -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks clk_core]
 
 # scan lockup latches

@@ -1,6 +1,10 @@
 set design duxbury_fec
 set platform /opt/orfs/flow/platforms/asap7
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+
+# grade: level and threshold voltages
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 800}]
+source flow/grade_$grade.tcl
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.v"}]
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
@@ -10,9 +14,12 @@ set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # libraries
 set macro_masters {fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_128x64}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set cell_lefs {}
+foreach vt $cell_vts {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+}
 set slow_libs {}
-foreach vt {RVT LVT} {
+foreach vt $cell_vts {
     lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
         $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
         $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
@@ -20,7 +27,7 @@ foreach vt {RVT LVT} {
         $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
 set fast_libs {}
-foreach vt {RVT LVT} {
+foreach vt $cell_vts {
     lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
         $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
         $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
@@ -62,9 +69,9 @@ set codeword_buffer_y 40.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# pins
-set pin_hor_layer M4
-set pin_ver_layer M5
+
+# pin sides, which the floorplan check reads; the pins themselves come from
+# flow/pin_plan.csv
 set west_pins {tone_* clk_core rst_core_n}
 set north_pins {vec_in[*] clk_vec}
 set south_pins {vec_out[*]}
