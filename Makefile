@@ -30,7 +30,7 @@ include tools/tools.mk
 content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 run_logged = $(1) > $(2) 2>&1 || (tail -n 40 $(2); exit 1)
 
-.PHONY: all synth floorplan place cts route final gds views ci-flow equivalence early floorplan-check cases signoff signoff-layout picture FORCE
+.PHONY: all synth floorplan place cts route final gds views ci-flow equivalence early floorplan-check cases paths signoff signoff-layout picture FORCE
 all: final views gds picture
 
 # synthesis
@@ -152,6 +152,14 @@ floorplan-check: $(BUILD)/place_repair.odb
 
 cases:
 	python3 model/generate.py
+
+# failing clk_core setup paths of a layout at the grade's period, by unit and
+# class; PATHS_SPEF empty estimates the wires from placement
+PATHS_ODB = $(BUILD)/final.odb
+PATHS_SPEF = $(FINAL).slow.spef
+paths:
+	$(call run_logged,ODB=$(PATHS_ODB) SPEF=$(PATHS_SPEF) REPORT=$(BUILD)/paths.txt $(LAYOUT) scripts/timing_paths.tcl,$(BUILD)/paths.log)
+	python3 scripts/path_classes.py $(BUILD)/paths.txt
 
 # The own checks run after the sign-off command even when it fails, and the
 # target fails if either did.

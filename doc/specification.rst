@@ -519,3 +519,39 @@ with the run that made them. The byte rate at full loading stays about 6%
 below one byte per cycle. Minimum regions are not the cause (the same case with
 regions 8 words above the minimum gave 939 against 937), and the cause was not
 traced further.
+
+Grades
+------
+
+The block is built in two grades from one RTL. They differ only in the
+clk_core period, and each is signed off as a level of its own.
+
+=============================== ============================ ============================
+item                            800 MHz grade                1.0 GHz grade
+=============================== ============================ ============================
+level                           ``duxbury_fec``              ``duxbury_fec_1g``
+clk_core period                 1.25 ns                      1.00 ns
+clk_vec, clk_pkt, pclk,         1.0, 1.25, 10, 10 ns         the same
+scan_clk
+uncertainty, port budgets       as in the limits             the same, in picoseconds
+clk_core insertion and skew,    as in the limits             the same
+clk_vec latency
+macro power for static drop     5.0, 3.0, 1.5 mW             6.25, 3.75, 1.875 mW
+outline, pin positions, layers  release 1.1                  the same
+=============================== ============================ ============================
+
+The port budgets stay the same in picoseconds, so the tone input keeps 500 ps
+of a 1000 ps period in the faster grade. A macro's dynamic power follows its
+clock, so the figures that the static drop analysis takes for the macros are
+those of the 800 MHz grade scaled by 1.25. The constraints take the clk_core
+period from the grade and derive every clk_core bound from it (the reset
+bound, the APB handshake and the output FIFO crossings), and a crossing
+between clk_core and clk_pkt is bounded by the shorter of the two periods.
+
+Both grades place every pin from one pin plan, taken from the release 1.1
+abstract, so the chip can take either grade's abstract in the same place. What
+differs for the chip is the timing model: each grade's layout is built and
+characterized on its own, so the Liberty views, the clock latencies of the
+integration notes and the constraints with their clk_core period belong to
+one grade, and the abstract of one grade must not be timed with the other's
+model.

@@ -69,8 +69,6 @@ def classify(path, args):
     start, end = points[0], points[-1]
     macro = any(point["master"].startswith(MACROS) for point in (start, end)) or \
         any(point["master"].startswith(MACROS) for point in points[:2])
-    cells = [point for point in points[1:] if not point["pin"].endswith(("/A", "/B", "/C", "/D")) or False]
-    outputs = [points[i] for i in range(1, len(points)) if points[i]["fanout"] or i == len(points) - 1]
     wire = sum(point["delay"] for point in points[1:] if point["fanout"] == 0 and point is not end) + end["delay"]
     outputs = [point for point in points[1:] if point["fanout"]]
     logic = [point for point in outputs if not INVERTERS.match(point["master"])]
@@ -83,7 +81,7 @@ def classify(path, args):
         kind = "macro pin"
     elif wire > args.wire_share * data:
         kind = "wire"
-    elif fanout_delay > args.fanout_share * data:
+    elif fanout_delay > args.fanout_share * data or figures["buffer_ps"] > args.buffer_share * data:
         kind = "fanout"
     elif len(logic) >= args.depth:
         kind = "logic depth"
@@ -98,7 +96,9 @@ def main():
     parser.add_argument("--wire-share", type=float, default=0.25, help="wire delay share that makes a wire path")
     parser.add_argument("--fanout", type=int, default=16, help="fanout that counts as high")
     parser.add_argument("--fanout-share", type=float, default=0.2, help="high-fanout delay share that makes a fanout path")
-    parser.add_argument("--depth", type=int, default=14, help="logic stages that make a logic-depth path")
+    parser.add_argument("--buffer-share", type=float, default=0.35,
+                        help="buffer and inverter delay share that makes a fanout path (a load driven through a tree)")
+    parser.add_argument("--depth", type=int, default=12, help="logic stages that make a logic-depth path")
     parser.add_argument("--worst", type=int, default=1, help="worst paths printed in full for each class")
     args = parser.parse_args()
 
@@ -117,8 +117,6 @@ def main():
         by_unit[unit] += 1
         by_class[kind] += 1
         by_both[unit, kind] += 1
-        if kind not in worst or path["slack"] < worst[kind][0]["slack"]:
-            worst.setdefault(kind, [])
         worst.setdefault(kind, []).append(path)
         if unit not in worst_unit or path["slack"] < worst_unit[unit]:
             worst_unit[unit] = path["slack"]
@@ -138,7 +136,7 @@ def main():
             print(f"{kind}: {path['slack']:.1f} ps, {path['start']} -> {path['end']} ({path['unit']})")
             print("  data {data_ps:.0f} ps, {stages} stages ({logic_stages} logic), wire {wire_ps:.0f} ps, "
                   "high fanout {fanout_ps:.0f} ps, buffers {buffer_ps:.0f} ps".format(**figures))
-            stages = [f"{point['master'].split('_ASAP7')[0]}{'' if not point['fanout'] else ''} {point['delay']:.0f}"
+            stages = [f"{point['master'].split('_ASAP7')[0]} {point['delay']:.0f}"
                       for point in path["points"][1:] if point["fanout"]]
             print("  stages: " + ", ".join(stages))
 

@@ -1,18 +1,22 @@
 # slow-corner setup paths of a routed layout, in full, for
 # scripts/path_classes.py
 # env: ODB, REPORT, CLK_CORE_PERIOD; optional SPEF (else wires are estimated
-# from placement), SLACK_MAX (ps) and PATHS
+# from the global routes where the database has them, or from placement),
+# SLACK_MAX (ps) and PATHS
 source flow/settings.tcl
 
 foreach lib $slow_libs {
     read_liberty $lib
 }
 read_db $::env(ODB)
-if {[info exists ::env(SPEF)]} {
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
 } else {
     source $platform/setRC.tcl
-    estimate_parasitics -placement
+    set_wire_rc -clock -layer M5
+    if {[catch {estimate_parasitics -global_routing}]} {
+        estimate_parasitics -placement
+    }
 }
 set ::clock_tree_built 1
 read_sdc $func_sdc
