@@ -9,7 +9,7 @@ set_thread_count 4
 source flow/grade_$::env(GRADE).tcl
 
 # libraries, slow corner
-foreach vt $cell_vts {
+foreach vt $synthesis_vts {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
@@ -21,7 +21,7 @@ foreach macro {fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_1
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $cell_vts {
+foreach vt $synthesis_vts {
     read_lef $platform/lef/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
 }
 foreach macro {fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_128x64} {
