@@ -22,4 +22,5 @@ if {[info exists previous_stage]} {
     read_sdc $func_sdc
     source $platform/setRC.tcl
     set_dont_use $dont_use
+    allow_fast_cells 0
 }

@@ -25,6 +25,18 @@ proc report_slack_by_clock {stage} {
     }
 }
 
+# SLVT cells, where the grade loads them, are barred from every repair but
+# setup repair behind the clock tree
+proc allow_fast_cells {allow} {
+    if {"SLVT" ni $::cell_vts} return
+    if {$allow} {
+        unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+        set_dont_use $::dont_use
+    } else {
+        set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    }
+}
+
 # The timer takes extracted parasitics only through a SPEF file.
 proc extract_for_timing {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules

@@ -133,7 +133,12 @@ set hold_margin 5
 set constant_ports {scan_en test_mode}
 
 # fill and hand-off views
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# each threshold voltage needs fillers of its own implant
+set fill_cells {}
+foreach vt $cell_vts {
+    set suffix [dict get {RVT R LVT L SLVT SL} $vt]
+    lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
 set final_dir $build_dir/final
 
 # scan clock

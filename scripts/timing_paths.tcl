@@ -2,7 +2,7 @@
 # scripts/path_classes.py
 # env: ODB, REPORT, CLK_CORE_PERIOD; optional SPEF (else wires are estimated
 # from the global routes where the database has them, or from placement),
-# SLACK_MAX (ps) and PATHS
+# SLACK_MAX (ps), PATHS, and IDEAL_CLOCKS=1 for a layout without clock trees
 source flow/settings.tcl
 
 foreach lib $slow_libs {
@@ -18,9 +18,13 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         estimate_parasitics -placement
     }
 }
-set ::clock_tree_built 1
+# Before the tree, a propagated clock would count the unbuffered clock nets.
+set ideal [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS)}]
+set ::clock_tree_built [expr {!$ideal}]
 read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+if {!$ideal} {
+    set_propagated_clock [all_clocks]
+}
 
 set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
 set path_limit [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 100000}]
