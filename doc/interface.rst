@@ -172,7 +172,8 @@ Update hold
    is looked up when the hold is cleared, so it sees the new table.
    HOLD_ACTIVE rises once the hold is set and no symbol of the line is in
    progress (a disabled line's symbol in progress counts), and falls when the
-   hold is cleared.
+   hold is cleared. The input stage and HOLD_ACTIVE follow UPDATE_HOLD one
+   clk_core cycle after the register is written.
 
 Region and codeword writes to an enabled line
    Fail with apb_pslverr, and change nothing.

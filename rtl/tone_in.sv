@@ -18,7 +18,7 @@ module tone_in (
     input  logic [7:0]  sizes,
     output logic        lookup,
     output logic [7:0]  lookup_address,
-    output logic [5:0]  lookup_entry,
+    output logic [63:0] lookup_entry,
     output logic        advance,
     output logic        closing,
     output logic [63:0] entry_point,
@@ -48,6 +48,7 @@ module tone_in (
     logic [3:0]  slice_line;
     logic [9:0]  slice_pair;
     logic        slice_last;
+    logic [63:0] slice_entry;
     logic        stale;
     logic        in_progress;
     logic        symbol_enabled;
@@ -65,10 +66,20 @@ module tone_in (
     logic        flush;
     logic [15:0] slice_line_bit;
     logic [15:0] symbol_line_bit;
+    logic [15:0] hold_seen;
+    logic        in_progress_next;
+    logic        slice_valid_next;
+    logic [3:0]  slice_line_next;
+    logic [9:0]  slice_pair_next;
+    logic [3:0]  symbol_line_next;
+    logic [9:0]  next_pair_next;
 
     assign running = reset_now_n && reset_n;
 
     // input handshake
+    // tone_ready is an AND of registers, because the port leaves only half the
+    // cycle. The input register loads whenever tone_ready is high, since it is
+    // then either empty or emptied in the same cycle.
     assign tone_ready = running && pack_room && !table_busy && !held && !stale;
     assign accept = tone_valid && tone_ready;
 
@@ -79,13 +90,15 @@ module tone_in (
             slice_line <= '0;
             slice_pair <= '0;
             slice_last <= 1'b0;
+            slice_entry <= 64'd1;
         end else begin
-            slice_valid <= accept || (slice_valid && !consume);
-            if (accept) begin
+            slice_valid <= slice_valid_next;
+            if (tone_ready) begin
                 slice_data <= tone_data;
                 slice_line <= tone_line;
                 slice_pair <= tone_pair;
                 slice_last <= tone_last;
+                slice_entry <= 64'd1 << tone_pair[5:0];
             end
         end
     end
@@ -94,13 +107,13 @@ module tone_in (
     assign slice_line_bit = 16'd1 << slice_line;
     assign symbol_line_bit = 16'd1 << symbol_line;
     assign starting = !in_progress;
-    assign out_of_order = in_progress ? (slice_line != symbol_line) || (slice_pair != next_pair) : slice_pair != 10'd0;
-    assign held = slice_valid && starting && !out_of_order && update_hold[slice_line];
     assign enabled = starting ? line_enable[slice_line] : symbol_enabled;
     // the first tone of pair 0 may be the zero entry that starts the trellis
     assign size_fault = (sizes[3:0] == 4'd1) || (sizes[3:0] == 4'd0 && slice_pair != 10'd0) || (sizes[7:4] < 4'd2);
     assign consume = running && slice_valid && pack_room && !held && !stale;
     assign launch = consume && !out_of_order && enabled && !size_fault;
+
+    assign in_progress_next = consume ? !out_of_order && !slice_last : in_progress;
 
     always_ff @(posedge clk_core) begin
         if (!reset_n) begin
@@ -110,15 +123,41 @@ module tone_in (
             next_pair <= '0;
             start_pending <= 1'b0;
         end else if (consume && out_of_order) begin
-            in_progress <= 1'b0;
+            in_progress <= in_progress_next;
             start_pending <= 1'b0;
         end else if (consume) begin
-            in_progress <= !slice_last;
+            in_progress <= in_progress_next;
             next_pair <= slice_pair + 10'd1;
             start_pending <= !slice_last && !launch && (starting || start_pending);
             if (starting) begin
                 symbol_enabled <= line_enable[slice_line];
                 symbol_line <= slice_line;
+            end
+        end
+    end
+
+    // order and hold of the next cycle's input register
+    // Both are registered so that the clock-gate enable and tone_ready start at
+    // flops. The hold takes effect one cycle after update_hold changes, in held
+    // and in hold_active alike, so HOLD_ACTIVE never shows before pairs wait.
+    assign slice_valid_next = accept || (slice_valid && !consume);
+    assign slice_line_next = tone_ready ? tone_line : slice_line;
+    assign slice_pair_next = tone_ready ? tone_pair : slice_pair;
+    assign symbol_line_next = (consume && !out_of_order && starting) ? slice_line : symbol_line;
+    assign next_pair_next = (consume && !out_of_order) ? slice_pair + 10'd1 : next_pair;
+
+    always_ff @(posedge clk_core) begin
+        if (!reset_n) begin
+            hold_seen <= '0;
+            held <= 1'b0;
+            out_of_order <= 1'b0;
+        end else begin
+            hold_seen <= update_hold;
+            held <= slice_valid_next && !in_progress_next && slice_pair_next == 10'd0 && update_hold[slice_line_next];
+            if (in_progress_next) begin
+                out_of_order <= (slice_line_next != symbol_line_next) || (slice_pair_next != next_pair_next);
+            end else begin
+                out_of_order <= slice_pair_next != 10'd0;
             end
         end
     end
@@ -129,7 +168,7 @@ module tone_in (
     assign relookup = running && stale && !held && !table_busy;
     assign lookup = accept || relookup;
     assign lookup_address = relookup ? {slice_line, slice_pair[9:6]} : {tone_line, tone_pair[9:6]};
-    assign lookup_entry = slice_pair[5:0];
+    assign lookup_entry = slice_entry;
 
     always_ff @(posedge clk_core) begin
         if (!reset_n) begin
@@ -146,7 +185,7 @@ module tone_in (
             check_error <= '0;
             config_error <= '0;
         end else begin
-            hold_active <= update_hold & ~(in_progress ? symbol_line_bit : 16'd0);
+            hold_active <= hold_seen & ~(in_progress ? symbol_line_bit : 16'd0);
             check_error <= (consume && out_of_order) ? slice_line_bit : 16'd0;
             config_error <= (consume && !out_of_order && enabled && size_fault) ? slice_line_bit : 16'd0;
         end

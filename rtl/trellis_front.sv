@@ -34,7 +34,7 @@ module trellis_front (
 
     logic        lookup;
     logic [7:0]  lookup_address;
-    logic [5:0]  lookup_entry;
+    logic [63:0] lookup_entry;
     logic [7:0]  sizes;
     logic        table_busy;
     logic        front_busy;
@@ -45,6 +45,7 @@ module trellis_front (
     logic [43:0] first_metrics;
     logic [43:0] second_metrics;
     logic [95:0] branch_metrics;
+    logic [95:0] compare_metrics;
 
     tone_in input_stage (
         .clk_core(clk_core),
@@ -119,7 +120,8 @@ module trellis_front (
         .flush(tags[3][7]),
         .first_tone(first_metrics),
         .second_tone(second_metrics),
-        .branch_metrics(branch_metrics)
+        .branch_metrics(branch_metrics),
+        .compare_metrics(compare_metrics)
     );
 
     acs trellis_acs (
@@ -127,6 +129,7 @@ module trellis_front (
         .reset_n(reset_n),
         .first(tags[4][7] || tags[4][4]),
         .branch_metrics(branch_metrics),
+        .compare_metrics(compare_metrics),
         .step_decisions(step_decisions),
         .step_best_state(step_best_state)
     );
