@@ -152,8 +152,9 @@ apb_slave passes each transfer to clk_core by a four-phase handshake:
    status low, the slave stores address, write flag and write data and raises
    request.
 #. config_regs sees request high through its synchronizer, copies address,
-   flag and data into its own registers, and performs the access (two
-   clk_core cycles for a register, until bt_done for the bit table).
+   flag and data into its own registers, decodes the address in the next
+   cycle and performs the access (three clk_core cycles for a register, until
+   bt_done for the bit table).
 #. config_regs sets response_data and response_error and then raises
    acknowledge.
 #. apb_slave sees acknowledge high, stores the response, drops request, and

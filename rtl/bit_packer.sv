@@ -129,13 +129,14 @@ module bit_packer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // written only on an advance, so the trellis clock stands in for advance in the enables
+  always_ff @(posedge clk_trellis) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       logic [4:0] position;
       logic       has_byte;
       position = 5'(slot) - write_pointer[4:0];
       has_byte = position < 5'(byte_count);
-      if (push && position < 5'(entries))
+      if (step_real && position < 5'(entries))
         fifo[slot] <= {step_end && position == 5'(entries) - 5'd1, has_byte, step_line, has_byte ? joined[8 * position[1:0] +: 8] : 8'd0};
     end
   end
@@ -152,17 +153,26 @@ module bit_packer (
   logic [7:0] exit_index;
   assign exit_index = step_count - EXIT_DELAY;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_trellis) begin
     if (!reset_n) begin
       step_pending <= '0;
+    end
+    else begin
+      for (int line = 0; line < 16; line++) begin
+        if (!entry_flush && entry_line == 4'(line))
+          step_pending[line] <= 1'b1;
+        else if (step_index[line] == exit_index)
+          step_pending[line] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
       fifo_pending <= '0;
     end
     else begin
       for (int line = 0; line < 16; line++) begin
-        if (advance && !entry_flush && entry_line == 4'(line))
-          step_pending[line] <= 1'b1;
-        else if (advance && step_index[line] == exit_index)
-          step_pending[line] <= 1'b0;
         if (push && entries != 3'd0 && step_line == 4'(line))
           fifo_pending[line] <= 1'b1;
         else if (pop && fifo_last[line] == read_pointer)
@@ -171,11 +181,11 @@ module bit_packer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_trellis) begin
     for (int line = 0; line < 16; line++) begin
-      if (advance && !entry_flush && entry_line == 4'(line))
+      if (!entry_flush && entry_line == 4'(line))
         step_index[line] <= step_count;
-      if (push && entries != 3'd0 && step_line == 4'(line))
+      if (step_real && entries != 3'd0 && step_line == 4'(line))
         fifo_last[line] <= write_pointer + 6'(entries) - 6'd1;
     end
   end

@@ -70,6 +70,7 @@ module config_regs #(
 
   typedef enum logic [2:0] {
     IDLE,
+    SELECT,
     DECODE,
     FINISH,
     TABLE,
@@ -119,6 +120,13 @@ module config_regs #(
   logic        write_error;
   logic        read_clear;
   logic [31:0] read_value;
+
+  logic        decoded_valid;
+  logic        decoded_line_space;
+  logic        decoded_table;
+  logic [16:0] decoded_word;
+  logic [3:0]  decoded_field;
+  logic [3:0]  decoded_line;
 
   // request and reset status from pclk, not reset so that they show the live level
   bit_sync #(
@@ -174,7 +182,6 @@ module config_regs #(
   assign global_word = held_address[5:0];
   assign line = held_address[5:2];
   assign field = held_address[1:0];
-  assign line_busy = line_enable | front_line_busy | back_line_busy | di_line_busy;
 
   always_comb begin
     case (global_word)
@@ -198,15 +205,37 @@ module config_regs #(
     endcase
   end
 
+  // the address is decoded into flops in SELECT, so the read mux, the error
+  // check and the counter clears in DECODE start from one-hot selects
+  always_ff @(posedge clk_core) begin
+    if (state == SELECT) begin
+      decoded_valid <= (global_space & global_valid) | line_space | table_space;
+      decoded_line_space <= line_space;
+      decoded_table <= table_space;
+      for (int word = 0; word < 17; word++) begin
+        decoded_word[word] <= global_space & (global_word == 6'(word));
+      end
+      for (int index = 0; index < 4; index++) begin
+        decoded_field[index] <= line_space & (field == 2'(index));
+      end
+      decoded_line <= line;
+    end
+  end
+
+  // busy status, registered before it meets the read mux
+  always_ff @(posedge clk_core) begin
+    line_busy <= line_enable | front_line_busy | back_line_busy | di_line_busy;
+  end
+
   always_comb begin
     write_error = 1'b0;
-    if (!(global_space & global_valid) & !line_space & !table_space) begin
+    if (!decoded_valid) begin
       write_error = 1'b1;
-    end else if (held_write & line_space) begin
-      write_error = line_busy[line];
-    end else if (held_write & table_space) begin
+    end else if (held_write & decoded_line_space) begin
+      write_error = line_busy[decoded_line];
+    end else if (held_write & decoded_table) begin
       write_error = line_enable[held_address[11:8]] & ~hold_active[held_address[11:8]];
-    end else if (held_write & global_space & (global_word == LINE_ENABLE_WORD)) begin
+    end else if (held_write & decoded_word[LINE_ENABLE_WORD[4:0]]) begin
       write_error = |(held_data[15:0] & ~line_enable & line_busy);
     end
   end
@@ -214,36 +243,47 @@ module config_regs #(
   // read data
   always_comb begin
     read_value = '0;
-    if (global_space) begin
-      case (global_word)
-        ID_WORD: read_value = BLOCK_ID;
-        KES_CONFIG_WORD: read_value[4:0] = 5'(KES_PE_COUNT);
-        LINE_ENABLE_WORD: read_value[15:0] = line_enable;
-        UPDATE_HOLD_WORD: read_value[15:0] = update_hold;
-        HOLD_ACTIVE_WORD: read_value[15:0] = hold_active;
-        LINE_BUSY_WORD: read_value[15:0] = line_busy;
-        INJECT_LOW_WORD: read_value = inject_low;
-        INJECT_HIGH_WORD: read_value[6:0] = inject_high;
-        SECDED_CORRECTED_WORD: read_value[15:0] = secded_corrected_count;
-        SECDED_DOUBLE_WORD: read_value[15:0] = secded_double_count;
-        RS_CORRECTED_WORD: read_value[15:0] = rs_corrected_count;
-        RS_UNCORRECTABLE_WORD: read_value[15:0] = rs_uncorrectable_count;
-        LOST_CODEWORDS_WORD: read_value[15:0] = lost_codeword_count;
-        CONFIG_ERROR_WORD: read_value[15:0] = config_error_flags;
-        CHECK_ERROR_WORD: read_value[15:0] = check_error_flags;
-        default: read_value = '0;
-      endcase
-    end else if (line_space) begin
-      case (field)
-        REGION_BASE_FIELD: read_value[11:0] = region_base[line];
-        REGION_SIZE_FIELD: read_value[12:0] = region_size[line];
-        INTERLEAVE_FIELD: read_value[15:0] = {il_depth[line], il_block[line]};
-        CODEWORD_FIELD: read_value[12:0] = {cw_check_setting[line], cw_length_setting[line]};
-      endcase
-    end
+    if (decoded_word[ID_WORD[4:0]])
+      read_value = read_value | BLOCK_ID;
+    if (decoded_word[KES_CONFIG_WORD[4:0]])
+      read_value[4:0] = read_value[4:0] | 5'(KES_PE_COUNT);
+    if (decoded_word[LINE_ENABLE_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | line_enable;
+    if (decoded_word[UPDATE_HOLD_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | update_hold;
+    if (decoded_word[HOLD_ACTIVE_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | hold_active;
+    if (decoded_word[LINE_BUSY_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | line_busy;
+    if (decoded_word[INJECT_LOW_WORD[4:0]])
+      read_value = read_value | inject_low;
+    if (decoded_word[INJECT_HIGH_WORD[4:0]])
+      read_value[6:0] = read_value[6:0] | inject_high;
+    if (decoded_word[SECDED_CORRECTED_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | secded_corrected_count;
+    if (decoded_word[SECDED_DOUBLE_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | secded_double_count;
+    if (decoded_word[RS_CORRECTED_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | rs_corrected_count;
+    if (decoded_word[RS_UNCORRECTABLE_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | rs_uncorrectable_count;
+    if (decoded_word[LOST_CODEWORDS_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | lost_codeword_count;
+    if (decoded_word[CONFIG_ERROR_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | config_error_flags;
+    if (decoded_word[CHECK_ERROR_WORD[4:0]])
+      read_value[15:0] = read_value[15:0] | check_error_flags;
+    if (decoded_field[REGION_BASE_FIELD])
+      read_value[11:0] = read_value[11:0] | region_base[decoded_line];
+    if (decoded_field[REGION_SIZE_FIELD])
+      read_value[12:0] = read_value[12:0] | region_size[decoded_line];
+    if (decoded_field[INTERLEAVE_FIELD])
+      read_value[15:0] = read_value[15:0] | {il_depth[decoded_line], il_block[decoded_line]};
+    if (decoded_field[CODEWORD_FIELD])
+      read_value[12:0] = read_value[12:0] | {cw_check_setting[decoded_line], cw_length_setting[decoded_line]};
   end
 
-  assign read_clear = (state == DECODE) & ~held_write & global_space;
+  assign read_clear = (state == DECODE) & ~held_write;
 
   // access sequence
   always_ff @(posedge clk_core) begin
@@ -258,15 +298,18 @@ module config_regs #(
       case (state)
         IDLE: begin
           if (start) begin
-            state <= DECODE;
+            state <= SELECT;
             armed <= 1'b0;
           end else if (!request_sync) begin
             armed <= 1'b1;
           end
         end
+        SELECT: begin
+          state <= DECODE;
+        end
         DECODE: begin
           response_error <= write_error;
-          if (table_space & ~write_error) begin
+          if (decoded_table & ~write_error) begin
             state <= TABLE;
             bt_request <= 1'b1;
           end else begin
@@ -403,21 +446,21 @@ module config_regs #(
       check_error_flags <= '0;
     end else begin
       secded_corrected_count <= count_next(secded_corrected_count, secded_fixed,
-                                           read_clear & (global_word == SECDED_CORRECTED_WORD));
+                                           read_clear & decoded_word[SECDED_CORRECTED_WORD[4:0]]);
       secded_double_count <= count_next(secded_double_count, secded_double,
-                                        read_clear & (global_word == SECDED_DOUBLE_WORD));
+                                        read_clear & decoded_word[SECDED_DOUBLE_WORD[4:0]]);
       rs_corrected_count <= count_next(rs_corrected_count, rs_corrected,
-                                       read_clear & (global_word == RS_CORRECTED_WORD));
+                                       read_clear & decoded_word[RS_CORRECTED_WORD[4:0]]);
       rs_uncorrectable_count <= count_next(rs_uncorrectable_count, rs_uncorrectable,
-                                           read_clear & (global_word == RS_UNCORRECTABLE_WORD));
+                                           read_clear & decoded_word[RS_UNCORRECTABLE_WORD[4:0]]);
       lost_codeword_count <= count_next(lost_codeword_count, lost_codeword,
-                                        read_clear & (global_word == LOST_CODEWORDS_WORD));
-      if (read_clear & (global_word == CONFIG_ERROR_WORD)) begin
+                                        read_clear & decoded_word[LOST_CODEWORDS_WORD[4:0]]);
+      if (read_clear & decoded_word[CONFIG_ERROR_WORD[4:0]]) begin
         config_error_flags <= config_error;
       end else begin
         config_error_flags <= config_error_flags | config_error;
       end
-      if (read_clear & (global_word == CHECK_ERROR_WORD)) begin
+      if (read_clear & decoded_word[CHECK_ERROR_WORD[4:0]]) begin
         check_error_flags <= check_error;
       end else begin
         check_error_flags <= check_error_flags | check_error;
