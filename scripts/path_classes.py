@@ -100,11 +100,12 @@ def main():
                         help="buffer and inverter delay share that makes a fanout path (a load driven through a tree)")
     parser.add_argument("--depth", type=int, default=12, help="logic stages that make a logic-depth path")
     parser.add_argument("--worst", type=int, default=1, help="worst paths printed in full for each class")
+    parser.add_argument("--below", type=float, default=0.0, help="count the paths under this slack, in ps")
     args = parser.parse_args()
 
-    paths = [path for path in read_paths(open(args.report).read()) if path["slack"] < 0]
+    paths = [path for path in read_paths(open(args.report).read()) if path["slack"] < args.below]
     if not paths:
-        raise SystemExit("no failing paths in the report")
+        raise SystemExit(f"no paths under {args.below} ps in the report")
     by_unit = collections.Counter()
     by_class = collections.Counter()
     by_both = collections.Counter()
@@ -122,7 +123,7 @@ def main():
             worst_unit[unit] = path["slack"]
 
     classes = ["logic depth", "wire", "fanout", "macro pin", "cell speed"]
-    print(f"failing endpoints: {len(paths)}, worst {min(p['slack'] for p in paths):.1f} ps")
+    print(f"endpoints under {args.below:g} ps: {len(paths)}, worst {min(p['slack'] for p in paths):.1f} ps")
     print()
     print(f"{'unit':28s} {'worst':>8s} " + " ".join(f"{kind:>11s}" for kind in classes) + f" {'total':>6s}")
     for unit, count in sorted(by_unit.items(), key=lambda item: worst_unit[item[0]]):
