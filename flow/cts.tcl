@@ -180,9 +180,8 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
-allow_fast_cells 1
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-allow_fast_cells 0
+repair_with_fast_cells
 set macro_area 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

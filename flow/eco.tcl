@@ -59,9 +59,8 @@ if {$setup_misses || $hold_misses || $limit_misses} {
         read_modes
     }
     if {$setup_misses} {
-        allow_fast_cells 1
         repair_timing -setup -skip_pin_swap
-        allow_fast_cells 0
+        repair_with_fast_cells
     }
     if {$hold_misses} {
         repair_timing -hold -hold_margin $hold_margin

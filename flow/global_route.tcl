@@ -18,9 +18,8 @@ report_slack_by_clock routed_estimate
 # repair on the global routes
 global_route -start_incremental
 repair_design
-allow_fast_cells 1
 repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
-allow_fast_cells 0
+repair_with_fast_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -26,7 +26,8 @@ proc report_slack_by_clock {stage} {
 }
 
 # SLVT cells, where the grade loads them, are barred from every repair but
-# setup repair behind the clock tree
+# a last setup repair behind the clock tree, and that runs only where paths
+# still fail after the repair with RVT and LVT cells
 proc allow_fast_cells {allow} {
     if {"SLVT" ni $::cell_vts} return
     if {$allow} {
@@ -35,6 +36,16 @@ proc allow_fast_cells {allow} {
     } else {
         set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     }
+}
+
+proc repair_with_fast_cells {} {
+    if {"SLVT" ni $::cell_vts} return
+    set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+    puts "setup ends failing before SLVT cells: $failing"
+    if {!$failing} return
+    allow_fast_cells 1
+    repair_timing -setup -skip_pin_swap
+    allow_fast_cells 0
 }
 
 # The timer takes extracted parasitics only through a SPEF file.
