@@ -67,12 +67,24 @@ Skew schedule
 
 The first candidates for scheduled sinks are the survivor banks' read clocks
 and the bit-table and deinterleaver clocks. With the macros on the register
-tree, setup is met at the slow corner with 85 ps to spare on the routed
-layout, so no offset is needed and the schedule (``flow/skew_schedule.csv``)
-holds no sink. Each line of that file names a clock, a sink pin and its planned
-latency at the slow and the fast corner. The clock tree step pads each listed
-sink to its slow-corner latency with buffers in front of its clock pin, and
-every offset must stay within 120 ps of the clock's mean latency.
+tree, setup is met at the slow corner in both grades on the routed layout
+(runs/closure_1g.rst gives the 1.0 GHz grade's figures), so no offset is
+needed and the schedule (``flow/skew_schedule.csv``) holds no sink. Each line
+of that file names a clock, a sink pin and its planned latency at the slow and
+the fast corner. The clock tree step pads each listed sink to its slow-corner
+latency with buffers in front of its clock pin, and checks both corners
+against the plan within 15 ps.
+
+An offset is bounded by the smaller of 120 ps and the room that the 350 ps
+insertion limit leaves above the sink's own latency, which is about 43 ps on
+the latest sinks, such as the codeword buffer's clock. The tree stage only
+adds delay, so an early offset would need a tree built to give it, and none
+is planned. The fast-corner plan of a sink is its parent net's fast-corner
+arrival on the placed tree plus the fast-corner delay of its own pad
+buffers, since clock latencies at FF are about 0.6 of those at SS (0.58 for
+clk_core, 0.61 for clk_vec), not a fixed share of the slow plan. The ACS loop
+and the traceback loop start and end in one register group, so an offset can
+only move their slack from one cycle to the next.
 
 Corners
 -------

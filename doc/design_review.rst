@@ -227,3 +227,66 @@ the re-ordered table, and the host's timing of a re-ordered table is stated.
        with the new table, and symbols before it keep the old one
      - vector case one_bit_reorder in run apb_collisions (18 table writes
        under the hold)
+
+Review of the 1.0 GHz grade plan
+--------------------------------
+
+The plan of the 1.0 GHz grade was read against its limits and the records of
+release 1.1 before the grade was built. Four faults were found and the plan
+was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The functional constraints wrote every clk_core bound as 1250 ps. At
+       1000 ps the output FIFO's Gray pointer bits could arrive up to 1250 ps
+       apart while they change every 1000 ps, and the held APB words could
+       arrive after the core took the request. No limit bounds a
+       set_max_delay, so sign-off would not see it.
+     - serious
+     - The constraints take the clk_core period from the grade (the mode's
+       variable) and derive the clock, the rst_core_n bound and the pclk
+       bounds from it. A crossing between clk_core and clk_pkt is bounded
+       by the shorter of the two periods.
+     - the grade's constraints as read at sign-off (1.000 ns on every
+       clk_core crossing and on rst_core_n) and the crossings check, runs 20,
+       22 and 24 (runs/closure_1g.rst)
+   * - G2
+     - The codeword buffer's clock is the latest clk_core sink (about 303 ps
+       at SS), and its write path misses by about 64 ps at 1000 ps. A later
+       macro clock would pass the 350 ps insertion limit, so a late offset
+       there can be about 43 ps at most, not 120.
+     - serious
+     - An offset is bounded by the smaller of 120 ps and the room under
+       350 ps. The write address is counted in a register of its own, so the
+       write path is closed in the RTL and takes no offset.
+     - the own clock check at SS and FF; the write path's slack in
+       runs/closure_1g.rst
+   * - G3
+     - The received-buffer read into the reslicer (about -128 ps) needs more
+       than the whole offset window, and the bit-table read also reaches the
+       trellis clock-gate enable, which a later capture can't help. The tree
+       stage only adds delay, so an early macro clock can't be planned.
+     - serious
+     - The received buffer is read one advance early and held in a
+       register, the reslicer's range checks are shortened, and the input
+       stage's order check and hold are registered ahead of the clock-gate
+       enable. No early macro clock is used.
+     - runs/closure_1g.rst, by path class
+   * - G4
+     - Fast-corner latencies planned at 0.55 of the slow ones miss the 15 ps
+       tolerance: release 1.1 measured 0.58 for clk_core and about 0.6 for
+       clk_vec and pclk.
+     - serious
+     - The fast-corner plan of a scheduled sink is taken from the placed
+       tree's fast-corner arrival at its parent net plus its pad buffers'
+       own fast-corner delay, and the clocking document gives 0.6.
+     - no sink is scheduled in either grade, and runs/closure_1g.rst gives
+       the slack that shows none is needed

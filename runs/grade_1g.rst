@@ -169,3 +169,56 @@ worst     paths start and end, run 19 at global route
 So the deinterleaver's line selects are the binding class, and the ACS loop's
 wire is 2% of its data delay, which no placement change can turn into the
 20 ps it lacks.
+
+Steps
+-----
+
+Each step was chosen by the class of the paths that were left and judged on
+the global routes, with clk_core setup at SS from the flow's own timing.
+
+========================================= ======= ======== ======== ======== ========
+run and change                            cells   placed   clock    global   SLVT
+                                                  (ideal)  tree     route    cells
+========================================= ======= ======== ======== ======== ========
+19: release 1.1 RTL, the grade's flow     55,653  +5.6     -6.3     -38.8    0
+20: as 19, SLVT in setup repair behind    55,653  -128.6   +38.7    +18.6    8.8%
+    the tree
+21: the grade's RTL (logic depth, macro   62,000  -22.6    +8.1     +38.4    0
+    pins, cell speed at tone_ready)
+22: as 21, SLVT as in run 20              62,000  +41.9    +61.1    +40.9    10.1%
+========================================= ======= ======== ======== ======== ========
+
+The placed figure is the flow's after repair with ideal clocks, the clock-tree
+figure after that stage's repair, which aims 40 ps past zero. The placement
+repair of runs 19 and 20 differ only in the SLVT libraries that run 20 loads
+and bars: its repair judged the target out of reach after its first sizing
+pass and stopped early, and the clock-tree stage made up the difference.
+
+RTL (run 21)
+~~~~~~~~~~~~
+
+The RTL step took every class of run 19 but wire: the deinterleaver's line
+selects (logic depth and fanout), the ACS compare and the slicer's coset stage
+(logic depth), the received-buffer read and the codeword-buffer write (macro
+pin, design review G2 and G3), and tone_ready (cell speed). The commits name
+each. The locked bench passes with the figures of release 1.1 (pairs 1000,
+bytes 937 and 916 per kcycle). With RVT and LVT cells only, run 21 closed the
+global routes at +38.4 ps with no failing endpoint. Synthesis at 1000 ps gave
+62,000 cells, against 55,653 for the release 1.1 RTL at the same period and
+52,691 at 1250 ps: the prefix carry chains, the ACS's shared differences and
+metric copies and the deinterleaver's one-hot selects cost about 6,300.
+
+A first version of the deinterleaver change held the head line's state in a
+context register and chose lines two cycles ahead. It gave +62.5 ps placed in
+the unit but lowered the byte figures to 927 and 854 per kcycle, so it was
+dropped for the version that keeps the cycle behaviour of release 1.1.
+
+Placement
+~~~~~~~~~
+
+No path of run 21 is wire-bound. On its global routes the ACS loop
+(``path_metric`` to ``path_metric``) has +57.1 ps with 23 ps of wire in
+871 ps of data, and the worst ACS endpoint, from the compare copy of the
+branch metrics, +34.8 ps with 18 ps of wire. A compact ACS region could win a
+part of those 20 ps at most, against the risk of crowding the west column, so
+the placement, macros, bus channel and pins of release 1.1 stand.
