@@ -97,15 +97,19 @@ proc flop_domain {inst} {
     domain_of [[$inst findITerm CLK] getNet]
 }
 
+# A crossing's source may reach its synchronizer through gates, such as the
+# clear of a Gray pointer's synchronizer, so every gate is followed.
 proc other_domain_loads {net domain depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
         set load_domain [flop_domain $load]
         if {$load_domain ne "" && $load_domain ne $domain} { return 1 }
-        if {$depth > 0 && [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
-            set output [$load findITerm Y]
-            if {$output ne "NULL" && [$output getNet] ne "NULL" && [other_domain_loads [$output getNet] $domain [expr {$depth - 1}]]} { return 1 }
+        if {$depth > 0 && $load_domain eq "" && ![[$load getMaster] isBlock]} {
+            foreach output [$load getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                if {[other_domain_loads [$output getNet] $domain [expr {$depth - 1}]]} { return 1 }
+            }
         }
     }
     return 0
@@ -113,7 +117,7 @@ proc other_domain_loads {net domain depth} {
 
 proc crosses_domains {inst domain} {
     set output [$inst findITerm QN]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [other_domain_loads [$output getNet] $domain 2]} { return 1 }
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [other_domain_loads [$output getNet] $domain 8]} { return 1 }
     set data [[$inst findITerm D] getNet]
     if {$data eq "NULL"} { return 0 }
     set driver [driver_of $data]
