@@ -173,7 +173,9 @@ Update hold
    HOLD_ACTIVE rises once the hold is set and no symbol of the line is in
    progress (a disabled line's symbol in progress counts), and falls when the
    hold is cleared. The input stage and HOLD_ACTIVE follow UPDATE_HOLD one
-   clk_core cycle after the register is written.
+   clk_core cycle after the register is written. A pair that would start a
+   symbol with tone_pair other than 0 is never held, even on a held line: it
+   is dropped with CHECK_ERROR.
 
 Region and codeword writes to an enabled line
    Fail with apb_pslverr, and change nothing.

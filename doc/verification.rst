@@ -103,6 +103,41 @@ flag clear, and the deinterleaver takes the byte only when that flag is set,
 so the changed value reaches no register that any output depends on. No port
 can observe it.
 
+Extra testbench
+---------------
+
+The draw on the RTL of release 1.2 left three more survivors with the main
+testbench, in logic that the 1.0 GHz grade changed: the last-byte flag of the
+decoder's output pass for a codeword with one data byte, the input stage's
+hold decision, and a bit of the branch-metric unit's compare. A second
+testbench, ``duxbury_fec_extra_tb`` in ``tb/extra``, answers them. The
+coverage and mutant checks run it beside the main testbench, but it does not
+count at a release, where the main testbench alone must reach the bars. Its
+vectors are in ``tests/extra``, written by ``model/generate_extra.py``. Each
+run starts from the core reset and sends its pairs back to back.
+
+=============== ==============================================================
+run             scope
+=============== ==============================================================
+close_metrics   eight short symbols, one per line, received so that two paths
+                into state zero end within two metric units while one
+                subset's two coset-pair sums differ by at most two, R = 0
+one_data_byte   codewords with one data byte (N = 3 with R = 2, N = 17 with
+                R = 16) with errors up to T, beside N = 1 with R = 0
+hold_order      a pair with tone_pair 4 on a line under the update hold is
+                dropped with CHECK_ERROR and the next pair is taken within 40
+                cycles, then the close_metrics case follows
+=============== ==============================================================
+
+close_metrics catches a branch-metric compare that is off by two near equal
+sums, one_data_byte a wrong last-byte flag when N - R = 1, and hold_order a
+hold that takes pair 4 for the start of a symbol. Each was seen to fail with
+its mutation applied by hand. With both testbenches the draw catches 29 of 30
+and 19 of 20. The survivor in control logic lets a step without real bits
+write the bit packer's FIFO. Such a write covers at most four free slots at
+the write pointer, which the next real step writes again before they are
+read, so no port can observe it either.
+
 Not checked
 -----------
 
