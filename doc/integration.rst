@@ -9,13 +9,24 @@ floorplan in :doc:`floorplan`.
 Hand-off views
 --------------
 
+The block comes in two grades, which differ only in the clk_core period:
+the 800 MHz grade (level ``duxbury_fec``) and the 1.0 GHz grade (level
+``duxbury_fec_1g``). Each grade is laid out and characterized on its own, and
+the views of one grade must not be mixed with those of the other. The two
+share the outline and every pin's position and layer, so the chip places
+either abstract in the same place, but each has its own timing model, clock
+table and constraints.
+
 Every view is written by make from the routed layout, under
-``build/duxbury_fec/final``, and none is committed. ``make views`` builds all
-of them, and ``make`` builds them with the layout. A single file is built by
+``build/duxbury_fec/final`` for the 800 MHz grade and
+``build/duxbury_fec_1g/final`` for the 1.0 GHz grade, and none is committed.
+``make views`` builds all of them (``make views GRADE=1g`` for the 1.0 GHz
+grade), and ``make`` builds them with the layout. A single file is built by
 its path, for example ``make build/duxbury_fec/final/duxbury_fec.typical.lib``.
+The file names below are the same in both folders.
 
 =========================== ========================================= ==============
-view                        file in build/duxbury_fec/final           make command
+view                        file in the grade's final folder          make command
 =========================== ========================================= ==============
 GDS                         duxbury_fec.gds                           ``make gds``
 LEF abstract                duxbury_fec.lef                           ``make final``
@@ -46,7 +57,8 @@ driver into every arc. The macros have a typical view only, which serves
 every corner, so each figure through a macro is an estimate.
 
 The SDC files are the constraints of each mode as the block was signed off,
-read on the routed layout with propagated clocks. The port budgets in them
+read on the routed layout with propagated clocks, with the grade's clk_core
+period (1250 or 1000 ps) and the bounds that follow from it. The port budgets in them
 count from the mean clock arrival at the port registers, which is written out
 as a reference pin inside the block, so they serve timing of the block alone.
 
@@ -71,8 +83,9 @@ achieved_ps     its measured latency
 difference_ps   achieved less planned
 =============== ==============================================================
 
-Offset sinks are planned in ``flow/skew_schedule.csv``, which holds none. The
-clock tables of run 18 are summarized under Clocks below.
+Offset sinks are planned in ``flow/skew_schedule.csv``, which holds none in
+either grade. The clock tables of runs 24 and 25 are summarized under Clocks
+below.
 
 Pins
 ----
@@ -84,10 +97,13 @@ south edge over the centre column, and the byte output, APB, test and the
 other clocks and resets are on the east edge. The table gives each interface's
 side, layer and span along its edge in the LEF of run 18, in um from the
 block's lower left corner (y on the west and east edges, x on the north and
-south edges). It is written by ``python3 scripts/pin_table.py`` from the LEF. The pins
-are placed by the flow inside fixed ranges of each side, so their positions
-follow the netlist and moved between release 1.0 and 1.1; the sides and
-layers did not.
+south edges). It is written by ``python3 scripts/pin_table.py`` from the LEF.
+From release 1.2 on, both grades place every pin from the pin plan
+(``flow/pin_plan.csv``), which ``scripts/pin_plan.py`` took from the LEF of
+run 18, so the pins stand where release 1.1 put them. The LEFs of runs 24 and
+25 have every one of the 893 signal pins in the same place and layer as run
+18's (``python3 scripts/pin_plan.py A.lef B.lef`` compares two abstracts).
+Release 1.0's pins lay elsewhere within the same ranges.
 
 ======================= ===== ====== ===== ==========================
 interface               pins  side   layer span, um
@@ -110,19 +126,22 @@ every crossing.
 Supplies and IR drop
 --------------------
 
-The sign-off command's static analysis of run 18, with ideal supplies on the
-16 M7 pin shapes of each rail, gives the block's own drop:
+The sign-off command's static analysis of the release 1.2 runs, with ideal
+supplies on the 16 M7 pin shapes of each rail, gives the block's own drop.
+The 1.0 GHz grade takes the macros' power at 1.25 times the 800 MHz figures.
 
-====== ========================== =====================================
-rail   drop                       worst point
-====== ========================== =====================================
-VDD    0.63% (4.4 mV of 0.7 V)    a clock buffer west of the centre
-VSS    0.68% (4.8 mV)             a buffer in the east, near the
-                                  Reed-Solomon buffer macro
-====== ========================== =====================================
+======== ====== ========================== =====================================
+grade    rail   drop                       worst point
+======== ====== ========================== =====================================
+800 MHz  VDD    0.58% (4.1 mV of 0.7 V)    the Reed-Solomon buffer macro
+800 MHz  VSS    0.87% (6.1 mV)             a clock buffer in the centre column
+1.0 GHz  VDD    0.73% (5.1 mV)             the Reed-Solomon buffer macro
+1.0 GHz  VSS    0.81% (5.7 mV)             the Reed-Solomon buffer macro
+======== ====== ========================== =====================================
 
 The limit for the block and the chip grid above it together is 3% per rail,
-so the chip grid from its bumps to the M7 pins may use the remaining 2.32%.
+so the chip grid from its bumps to the M7 pins may use the remaining 2.1%
+in either grade.
 The macros' currents come from their stated power (see Power below), so the
 drop near them is an estimate.
 
@@ -132,7 +151,8 @@ Clocks
 ============ ======== ==================================================================
 clock        period   what the chip provides
 ============ ======== ==================================================================
-clk_core     1.25 ns  DSP PLL; insertion inside the block at most 350 ps at SS
+clk_core     1.25 ns  DSP PLL; insertion inside the block at most 350 ps at SS; 1.00 ns
+                      in the 1.0 GHz grade
 clk_vec      1.00 ns  DSP PLL, own root; 300 ps +- 30 ps of insertion at SS to the
                       pass-through flops, to match the neighbouring blocks
 clk_pkt      1.25 ns  packet PLL, asynchronous to the others
@@ -141,22 +161,29 @@ scan_clk     10 ns    tester clock, shift mode only
 ============ ======== ==================================================================
 
 The insertion delay inside the block, from the clock pin to the register and
-macro clock pins, in run 18 (clock tables at SS and FF):
+macro clock pins, in the release runs of release 1.2 (clock tables at SS and
+FF), run 25 for the 800 MHz grade and run 24 for the 1.0 GHz grade:
 
-============ ========================= =========================
-clock        SS, earliest / mean /      FF, earliest / mean /
-             latest (ps)                latest (ps)
-============ ========================= =========================
-clk_core     266.8 / 275.5 / 307.2         155.9 / 164.2 / 179.3
-clk_vec      280.6 / 283.9 / 287.0         169.5 / 172.5 / 175.1
-clk_pkt      109.1 / 109.8 / 110.1         64.2 / 65.2 / 65.6
-pclk         162.7 / 164.3 / 166.4         97.3 / 99.4 / 103.0
-============ ========================= =========================
+======== ============ ========================= =========================
+grade    clock        SS, earliest / mean /      FF, earliest / mean /
+                      latest (ps)                latest (ps)
+======== ============ ========================= =========================
+800 MHz  clk_core     267.0 / 275.5 / 297.6         156.1 / 164.5 / 177.6
+800 MHz  clk_vec      288.9 / 291.0 / 294.6         172.1 / 175.0 / 178.0
+800 MHz  clk_pkt      109.2 / 110.0 / 110.6         63.8 / 64.6 / 65.1
+800 MHz  pclk         158.1 / 159.4 / 160.6         94.6 / 95.3 / 96.3
+1.0 GHz  clk_core     259.6 / 267.2 / 304.1         149.0 / 159.2 / 175.2
+1.0 GHz  clk_vec      285.5 / 286.9 / 288.0         170.7 / 172.1 / 173.4
+1.0 GHz  clk_pkt      115.2 / 116.1 / 117.1         67.2 / 68.0 / 68.9
+1.0 GHz  pclk         152.3 / 155.2 / 157.3         90.9 / 93.0 / 94.5
+======== ============ ========================= =========================
 
-The macros' clock pins lie within the clk_core figures (281.0 to 307.2 ps at
-SS, 163.2 to 179.3 ps at FF); the Reed-Solomon buffer's are the latest. The chip balances each clock to these means. The neighbouring blocks plan their hold
-on the vectoring bus against the FF figure of clk_vec, whose sinks are all
-pass-through flops (169.5 to 175.1 ps).
+The macros' clock pins lie within the clk_core figures (281.3 to 297.6 ps at
+SS and 165.7 to 177.6 ps at FF in the 800 MHz grade, 270.9 to 304.1 ps and
+159.3 to 175.2 ps in the 1.0 GHz grade). The chip balances each clock to the
+means of the grade that it places. The neighbouring blocks plan their hold on
+the vectoring bus against the FF figure of clk_vec, whose sinks are all
+pass-through flops.
 
 Port budgets count from the mean clock arrival at the block's port registers:
 tone input 500 ps in and out, byte output 550 ps in and out, vec_in 450 ps,
@@ -180,9 +207,9 @@ The specification's section Reset of one domain alone gives the details.
 Scan
 ----
 
-The block has 16 scan chains between scan_in[15:0] and scan_out[15:0], of 589
-or 590 flops each (9,438 scan flops), with three lockup latches in all in run
-16.
+The block has 16 scan chains between scan_in[15:0] and scan_out[15:0], of 656
+or 657 flops each, with three lockup latches in all, in both grades of
+release 1.2.
 The kit's scan flop has only an inverted output, so each flop inverts the
 bit it passes on, and a bit that passes a whole chain leaves scan_out
 inverted when the chain has an odd number of flops. Lockup latches stand at
@@ -196,14 +223,24 @@ mean scan_clk arrival at the registers.
 Power
 -----
 
-The sign-off command's power analysis of run 18 gives 60.2 mW at TT for the
-testbench's workload run (16 lines back to back with byte_tready high, 99 us),
-with the activity of that run from a simulation without cell delays, so
-glitch power is left out. The macros take 45.4 mW of it, from the power that
-the limits state for each macro (5.0 mW for a bit-table macro, 3.0 mW for a
-deinterleaver macro and 1.5 mW for a register file), since their Liberty views
-give none. The standard cells take 14.8 mW (1.3 mW of it leakage and 3.0 mW in
-the clock network). Leakage at SS is several times that at TT.
+The sign-off command's power analysis gives, at TT for the testbench's
+workload run (16 lines back to back with byte_tready high), with the activity
+of that run from a simulation without cell delays, so glitch power is left
+out:
+
+======== ========== ========= ========== ========= ==============
+grade    total      macros    standard   leakage   clock network
+                              cells
+======== ========== ========= ========== ========= ==============
+800 MHz  60.6 mW    44.9 mW   15.7 mW    1.31 mW   3.1 mW
+1.0 GHz  73.6 mW    55.4 mW   18.2 mW    1.32 mW   3.9 mW
+======== ========== ========= ========== ========= ==============
+
+The macros' figures come from the power that the limits state for each macro
+(5.0 mW for a bit-table macro, 3.0 mW for a deinterleaver macro and 1.5 mW
+for a register file in the 800 MHz grade, 1.25 times that in the 1.0 GHz
+grade), since their Liberty views give none. Neither grade has SLVT cells.
+Leakage at SS is several times that at TT.
 
 Macro timing
 ------------

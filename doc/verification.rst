@@ -72,17 +72,19 @@ Coverage and mutants
 --------------------
 
 The coverage and mutant checks of the sign-off command run the testbench on the
-RTL. On the RTL of commit 93b92ad, in run 18 (the release run recorded in
-runs/), the runs reached:
+RTL. On the RTL of release 1.2 (commit d127018), in runs 24 and 25 (the
+release runs recorded in runs/), the main testbench alone reached:
 
 =================================== =========== ===========
 figure                              bar         reached
 =================================== =========== ===========
-lines                               90%         99.5% (1,307 of 1,314)
-branches                            90%         98.1% (618 of 630)
-mutants, all                        85%         29 of 30 caught
-mutants, control                    70%         20 of 20 caught
+lines                               90%         99.6%
+branches                            90%         98.6%
+mutants, all                        85%         26 of 30 caught
+mutants, control                    70%         19 of 20 caught
 =================================== =========== ===========
+
+Release 1.1's RTL (run 18) reached 99.5%, 98.1%, 29 of 30 and 20 of 20.
 
 The points not reached, listed in the check's ``uncovered.txt``, are corner
 states of the core-reset handshake and the read of KES_CONFIG in the
@@ -96,7 +98,8 @@ The draw on the release 1.1 RTL first left a second survivor, a bit of the
 second tone's outer-Y metric for 2D coset 3 in the slicer, which changes the
 output only where path decisions are close on cross constellations. The
 vector case noisy_cross was added for it and catches it (run record
-recommendation_trellis). One mutant survives. It inverts bit 0 of the byte value written into the bit
+recommendation_trellis). One mutant survived that draw, and survives the
+release 1.2 draw too. It inverts bit 0 of the byte value written into the bit
 packer's FIFO for an entry that carries no byte (``bit_packer.sv``, the FIFO
 write). Such an entry only carries the mark of a symbol end, with its byte
 flag clear, and the deinterleaver takes the byte only when that flag is set,

@@ -3,8 +3,9 @@ Runs
 
 Runs 1 to 12 lay out the netlist of 49,575 cells (KES_PE_COUNT 10), runs
 13 to 16 the RTL after the constellation change (53,009 cells with
-KES_PE_COUNT 10 in run 13, 52,890 with 9 from run 14), and runs 17 and 18 the
-RTL of release 1.1 (52,701 cells). Setup is
+KES_PE_COUNT 10 in run 13, 52,890 with 9 from run 14), runs 17 and 18 the
+RTL of release 1.1 (52,701 cells), and runs 19 to 25 the 1.0 GHz grade and
+the RTL of release 1.2 (runs 19 and 20 the release 1.1 RTL at 1000 ps). Setup is
 taken at the slow corner and hold at the slow and the fast corner, both for
 clk_core, the clock with the least slack. Trial global routes time ideal
 clocks on the global routes. The flow's stages time propagated clocks, with
@@ -35,22 +36,39 @@ run change                               stage reached     setup WNS setup TNS h
 11  ECO slew limit 290 ps                final             +85 ps    0         +9 ps     0            0            22,398  signoff_layout
 12  run 11 rebuilt by make from the      SIGNOFF PASS      +85 ps    0         +9 ps     0            0            22,398  full_signoff
     frozen RTL
-13  constellation RTL, scan_clk         final             +46 ps    0         +10 ps    0            0            22,852  kes_pe_count,
+13  constellation RTL, scan_clk          final             +46 ps    0         +10 ps    0            0            22,852  kes_pe_count,
     branches                                                                                                               closure
 14  KES_PE_COUNT 9; make signoff from    SIGNOFF FAIL      +89 ps    0         +9 ps     0            0            22,823  closure
     a fresh clone                        (crossings)
 15  chain ends, chain order along the    SIGNOFF FAIL      +45 ps    0         +9 ps     0            0            22,729  closure,
     clock leaves; make signoff from      (crossings)                                                                       scan_reorder
     a fresh clone
-16  the order keeps each chain's last    SIGNOFF PASS             +91 ps    0         +9 ps     0            0            22,760  closure,
+16  the order keeps each chain's last    SIGNOFF PASS      +91 ps    0         +9 ps     0            0            22,760  closure,
     flop; make signoff from a fresh                                                                                        release
     clone
 17  release 1.1 RTL (encoder state       final; sign-off   +83 ps    0         +9 ps     0            0            22,647  closure_1_1,
-    machine), 52,701 cells               checks pass but                                                                   recommendation_
+    machine), 52,701 cells               checks pass but                                                                   recommendation\_
                                          gatesim, power,                                                                   trellis
                                          goals not run
 18  run 17 by make signoff from a        SIGNOFF PASS      +83 ps    0         +9 ps     0            0            22,647  closure_1_1,
     fresh clone of 93b92ad                                                                                                 release
+19  1.0 GHz grade: release 1.1 RTL       global route      -39 ps    -5.30 ns  +8 ps     0            not routed   -       grade_1g
+    through the grade's flow
+20  run 19 with SLVT cells in every      final; sign-off   +36 ps    0         +9 ps     0            0            23,044  grade_1g,
+    setup repair behind the tree         stopped, 17                                                                       closure_1g
+                                         checks passed
+21  the grade's RTL, RVT and LVT only    global route      +38 ps    0         +11 ps    0            not routed   24,117  grade_1g
+22  run 21 with SLVT as in run 20        final; sign-off   +42 ps    0         +8 ps     0            0            24,032  closure_1g
+                                         stopped, crossing
+                                         check failed
+23  run 21, SLVT only where paths still  final; own        +48 ps    0         +9 ps     0            0            24,131  closure_1g
+    fail (none did)                      checks pass
+24  chain-end fix; make signoff          SIGNOFF PASS      +42 ps    0         +10 ps    0            0            24,173  closure_1g,
+    GRADE=1g from a fresh clone of                                                                                         release
+    d127018
+25  the 800 MHz grade of the same        SIGNOFF PASS      +72 ps    0         +8 ps     0            0            24,017  release
+    commit, make signoff from a fresh
+    clone
 === ==================================== ================= ========= ========= ========= ============ ============ ======= ==================
 
 Run 4's setup figures are from before the repair on the global routes, after
@@ -59,8 +77,9 @@ trial route of its placement, against 23,000 for run 6. Run 6 was stopped
 after five rounds of detailed routing, with 16,718 markers left.
 
 Runs 13 to 15 take their figures from the ECO stage's timing on its own
-extraction, and so do runs 17 and 18, which wrote the same routed DEF. Run 18
-is the current layout, the release run of release 1.1. Its other clocks, at
+extraction, and so do runs 17 and 18, which wrote the same routed DEF, and
+runs 20 to 25. Run 18 is the release run of release 1.1, and runs 24 and 25
+are the release runs of release 1.2 (runs/release.rst). Its other clocks, at
 the ECO stage:
 
 ========= ========== ========== ==========
