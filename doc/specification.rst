@@ -8,7 +8,8 @@ is decoded, each line's bytes are deinterleaved, and the Reed-Solomon decoder
 sends the corrected data bytes to the packet fabric on a 32-bit AXI4-Stream. A
 320-bit vectoring error-sample bus passes through the block on its own clock.
 The kit is ASAP7, the level is one flat block named ``duxbury_fec``, and every
-clock of the functional mode runs at its full rate.
+clock of the functional mode runs at its full rate. A second grade of the same
+block, ``duxbury_fec_1g``, runs clk_core at 1.0 GHz (see Grades).
 
 The ports, registers and the outcome of every collision are in
 :doc:`interface`. The pipeline and the interfaces between units are in
@@ -20,7 +21,8 @@ Clocks and modes
 ========== ======== ============================== ==================================================
 clock      period   source                         registers
 ========== ======== ============================== ==================================================
-clk_core   1.25 ns  DSP PLL                        every unit except those below
+clk_core   1.25 ns  DSP PLL; 1.00 ns in the 1.0     every unit except those below
+                    GHz grade
 clk_vec    1.00 ns  DSP PLL, own root              the two pass-through stages only
 clk_pkt    1.25 ns  packet PLL, asynchronous       out_fifo read side and the AXI4-Stream master
 pclk       10 ns    APB, asynchronous              APB slave and its half of the handshake
