@@ -256,8 +256,8 @@ was changed for each.
        bounds from it. A crossing between clk_core and clk_pkt is bounded
        by the shorter of the two periods.
      - the grade's constraints as read at sign-off (1.000 ns on every
-       clk_core crossing and on rst_core_n) and the crossings check, runs 20,
-       22 and 24 (runs/closure_1g.rst)
+       clk_core crossing and on rst_core_n in run 24, 1.250 ns in run 25)
+       and the crossings check of both runs (runs/closure_1g.rst)
    * - G2
      - The codeword buffer's clock is the latest clk_core sink (about 303 ps
        at SS), and its write path misses by about 64 ps at 1000 ps. A later
@@ -289,4 +289,5 @@ was changed for each.
        tree's fast-corner arrival at its parent net plus its pad buffers'
        own fast-corner delay, and the clocking document gives 0.6.
      - no sink is scheduled in either grade, and runs/closure_1g.rst gives
-       the slack that shows none is needed
+       the slack that shows none is needed (run 24); the own clock checks
+       pass at SS and FF with no offset sink
