@@ -1,6 +1,78 @@
 Release runs
 ============
 
+Release 1.2 (runs 24 and 25)
+----------------------------
+
+Runs 24 and 25 are the release runs of release 1.2, the 1.0 GHz grade and
+the 800 MHz grade. Two fresh clones of commit d127018 at the project's place
+beside the locked limits, each with build/ an empty folder, ran ``make
+signoff GRADE=1g`` and ``make signoff`` side by side, six layout threads and
+seven sign-off cores each: synthesis, every layout stage, the hand-off views
+and the GDS, then the sign-off command with ``--record``, then the project's
+own checks (110 and 109 minutes). The figures of each level in
+runs/signoff.csv are from these runs.
+
+Run 24, ``duxbury_fec_1g``::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  crossings    9 of 9 items passed, 484 s
+    PASS  bench        19 of 19 items passed, 1712 s
+    PASS  slack        42 of 42 items passed, 1862 s
+    PASS  coverage     3 of 3 items passed, 1867 s
+    PASS  rtl          7 of 7 items passed, 3136 s
+    PASS  gatesim      24 of 24 items passed, 3904 s
+    PASS  power        6 of 6 items passed, 4146 s
+    PASS  ir           2 of 2 items passed, 4902 s
+    PASS  drc          3 of 3 items passed, 5020 s
+    PASS  mutants      2 of 2 items passed, 5326 s
+    figures: ... synth_cells=61990 power_mw=73.593 setup_slack_ns=0.041639 hold_slack_ns=0.00844 ...
+    SIGNOFF PASS duxbury_fec_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    CHECK scan_shift PASS 16 chains of 656 to 657 flops, 3 lockup latches, at least 64 bits checked on each
+    CHECK reset_x_rtl PASS 0 of 10414 samples unknown, 0 apb reads not ended
+    CHECK reset_x_synth PASS 0 of 10414 samples unknown, 0 apb reads not ended
+    CHECK clocks_ss PASS clk_core insertion 304.1 ps, skew 44.5 ps, no offset sinks, clk_vec 285.5 to 288.0 ps
+    CHECK clocks_ff PASS clk_core insertion 175.2 ps, skew 26.1 ps, no offset sinks, clk_vec 170.7 to 173.4 ps
+    CHECK cell_shares PASS hold buffers 1.76% of cell area (2087), slvt 0.00% of cells, utilization 61.2%
+
+Run 25, ``duxbury_fec``::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  crossings    9 of 9 items passed, 452 s
+    PASS  slack        42 of 42 items passed, 1750 s
+    PASS  bench        19 of 19 items passed, 1778 s
+    PASS  power        6 of 6 items passed, 2942 s
+    PASS  coverage     3 of 3 items passed, 2994 s
+    PASS  rtl          7 of 7 items passed, 3447 s
+    PASS  ir           2 of 2 items passed, 4068 s
+    PASS  gatesim      24 of 24 items passed, 4637 s
+    PASS  drc          3 of 3 items passed, 5078 s
+    PASS  mutants      2 of 2 items passed, 5307 s
+    figures: ... synth_cells=61752 power_mw=60.615 setup_slack_ns=0.08202 hold_slack_ns=0.004783 ...
+    SIGNOFF PASS duxbury_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    CHECK scan_shift PASS 16 chains of 656 to 657 flops, 3 lockup latches, at least 64 bits checked on each
+    CHECK reset_x_rtl PASS 0 of 10414 samples unknown, 0 apb reads not ended
+    CHECK reset_x_synth PASS 0 of 10414 samples unknown, 0 apb reads not ended
+    CHECK clocks_ss PASS clk_core insertion 297.6 ps, skew 30.6 ps, no offset sinks, clk_vec 288.9 to 294.6 ps
+    CHECK clocks_ff PASS clk_core insertion 177.6 ps, skew 21.6 ps, no offset sinks, clk_vec 172.1 to 178.0 ps
+    CHECK cell_shares PASS hold buffers 1.86% of cell area (2153), slvt 0.00% of cells, utilization 60.8%
+
+The other checks passed as well in both runs, and frozen, antenna and rebuilt
+were not applicable for the reasons given under release 1.0 below. The
+rtl check's comparison of the RTL with the final netlist rests on 20,000
+random cycles for two of its 33,520 compare points in both runs (bit 38 of
+each deinterleaver slot word), which the check allows where a proof does not
+end.
+
+``signoff run CONFIG --release -j 7 --out build/signoff/release`` then ran
+on each database in its own clone. The first pair of these runs ended with
+errors when the machine's disk filled while they ran (openroad, ABC and the
+activity build could not write their files; the checks that had finished
+before then had passed), so both were run again after the scratch space was
+cleared. The second pair had not finished when this record was written.
+
 Release 1.1 (run 18)
 --------------------
 
