@@ -68,10 +68,37 @@ end.
 
 ``signoff run CONFIG --release -j 7 --out build/signoff/release`` then ran
 on each database in its own clone. The first pair of these runs ended with
-errors when the machine's disk filled while they ran (openroad, ABC and the
+errors when the disk filled while they ran (openroad, ABC and the
 activity build could not write their files; the checks that had finished
 before then had passed), so both were run again after the scratch space was
-cleared. The second pair had not finished when this record was written.
+cleared. The second pair:
+
+Run 24, ``duxbury_fec_1g``::
+
+    signoff 1.6d: duxbury_fec_1g (block, asap7); logs in /var/cache/duxbury/rel1gbuild/signoff/release
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  crossings    9 of 9 items passed, 417 s
+    PASS  slack        42 of 42 items passed, 1480 s
+    PASS  bench        19 of 19 items passed, 2487 s
+    PASS  drc          3 of 3 items passed, 4428 s
+    PASS  mutants      2 of 2 items passed, 4668 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS duxbury_fec_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 25, ``duxbury_fec``::
+
+    signoff 1.6d: duxbury_fec (block, asap7); logs in /var/cache/duxbury/rel800build/signoff/release
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  crossings    9 of 9 items passed, 395 s
+    PASS  slack        42 of 42 items passed, 1486 s
+    PASS  bench        19 of 19 items passed, 1987 s
+    PASS  drc          3 of 3 items passed, 4427 s
+    PASS  mutants      2 of 2 items passed, 4601 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS duxbury_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+signoff/pending is empty. The record check compared the recorded figures of each
+level with runs/signoff.csv of its run.
 
 Release 1.1 (run 18)
 --------------------
