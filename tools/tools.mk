@@ -20,6 +20,11 @@ define synthesize
 	$(SYNTHESIS) $(1) $(2) $(3) constraints/func.sdc $(RTL_FILES)
 endef
 
+# synthesis with every module kept, for the area of each unit
+define unit_area
+	gatesyn tools/unit_area.tcl $(1) constraints/func.sdc $(RTL_FILES)
+endef
+
 # equivalence of the placed netlist with the RTL, in two proofs
 # The RTL is proved against the synthesized netlist with the synthesis stages
 # as hints, then that netlist against the placed one. eqcheck refuses paths
