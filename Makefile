@@ -30,7 +30,7 @@ include tools/tools.mk
 content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 run_logged = $(1) > $(2) 2>&1 || (tail -n 40 $(2); exit 1)
 
-.PHONY: all synth floorplan place cts route final gds views ci-flow equivalence early floorplan-check cases paths signoff signoff-layout picture FORCE
+.PHONY: all synth floorplan place cts route final gds views ci-flow equivalence early floorplan-check cases unit-area paths signoff signoff-layout picture FORCE
 all: final views gds picture
 
 # synthesis
@@ -148,10 +148,16 @@ early: $(BUILD)/place_repair.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place_repair.def
 
 floorplan-check: $(BUILD)/place_repair.odb
-	python3 scripts/check_floorplan.py $(BUILD)/place_repair.def $(BUILD)/floorplan.def
+	python3 scripts/check_floorplan.py --level $(LEVEL) $(BUILD)/place_repair.def $(BUILD)/floorplan.def
 
 cases:
 	python3 model/generate.py
+
+# standard-cell area of each unit, from a synthesis with every module kept;
+# python3 scripts/unit_area.py OLD NEW compares two such reports
+unit-area:
+	mkdir -p $(BUILD)/unit_area
+	$(call unit_area,$(BUILD)/unit_area/stat.txt) > $(BUILD)/unit_area/synthesis.log 2>&1
 
 # failing clk_core setup paths of a layout at the grade's period, by unit and
 # class; PATHS_SPEF empty estimates the wires from placement
