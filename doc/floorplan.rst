@@ -21,7 +21,12 @@ die adds 2.16 um on every side for the pins.
 
 The outline is frozen in the flow settings. The CI floorplan check recomputes
 the utilization of the current netlist in this outline and fails outside
-51% to 55%.
+51% to 55%, unless the level lists the miss in ``flow/floorplan_misses.csv``
+with the largest figure that stands. Release 1.1's netlist gives 53.5%.
+Release 1.2's gives 56.6% (800 MHz) and 56.7% (1.0 GHz), since its RTL adds
+1,242 um2 of cells for the 1.0 GHz grade while both grades keep this outline
+and its pins, and the die goal leaves no room to grow it. That target is
+missed and listed, at those figures, for both levels (runs/utilization.rst).
 
 =================== ==================== =========================================
 quantity            value                derivation

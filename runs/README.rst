@@ -94,3 +94,8 @@ crossings +612 ps    not timed  0
 
 The macros have a typical view only, so the slacks of paths through them are
 estimates.
+
+runs/utilization.rst records the floorplan check's miss of the starting
+utilization on the netlists of runs 24 and 25 in the frozen outline, which
+CI found after the release, with the area that each unit added and two
+trial syntheses (not laid out).

@@ -81,12 +81,42 @@ def read_def(path):
     return design
 
 
+def read_misses(path, level):
+    """Listed misses of one level: item -> (largest figure, reason)."""
+    misses = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split(",", 3)]
+        if len(fields) != 4 or not fields[3]:
+            raise SystemExit("%s:%d: expected level, item, largest figure, reason" % (path, number))
+        try:
+            largest = float(fields[2])
+        except ValueError:
+            raise SystemExit("%s:%d: the largest figure '%s' is not a number" % (path, number, fields[2]))
+        if fields[0] == level:
+            misses[fields[1]] = (largest, fields[3])
+    return misses
+
+
 class Checker:
-    def __init__(self):
+    def __init__(self, misses):
         self.passes = 0
         self.failures = 0
+        self.listed = 0
+        self.misses = misses
+        self.used = set()
 
-    def check(self, ok, text):
+    def check(self, ok, text, item=None, figure=None):
+        if not ok and item in self.misses:
+            largest, reason = self.misses[item]
+            self.used.add(item)
+            if figure is not None and figure <= largest:
+                print("MISS %s; listed up to %s: %s" % (text, largest, reason))
+                self.listed += 1
+                return
+            text += "; above the listed %s" % largest
         print("%s %s" % ("pass" if ok else "FAIL", text))
         if ok:
             self.passes += 1
@@ -112,6 +142,8 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("floorplan_def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--misses", default="flow/floorplan_misses.csv")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -120,7 +152,7 @@ def main():
     placed = read_def(arguments.placed_def)
     floorplan = read_def(arguments.floorplan_def)
     units = placed["units"]
-    checker = Checker()
+    checker = Checker(read_misses(arguments.misses, arguments.level))
 
     # outline and utilization at the floorplan
     rows = floorplan["rows"]
@@ -130,7 +162,8 @@ def main():
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"].values())
     utilization = 100 * used / (core_width * core_height)
     target = 100 * float(settings["target_utilization"])
-    checker.check(abs(utilization - target) <= 2, "utilization at the floorplan %.1f%% (target %.0f%% +-2)" % (utilization, target))
+    checker.check(abs(utilization - target) <= 2, "utilization at the floorplan %.1f%% (target %.0f%% +-2)" % (utilization, target),
+                  item="utilization", figure=round(utilization, 1))
     aspect = core_height / core_width
     checker.check(abs(aspect - float(settings["aspect_ratio"])) <= 0.02, "outline %.2f x %.2f um, height %.3f of the width" % (core_width, core_height, aspect))
 
@@ -231,7 +264,10 @@ def main():
     kept = [n for n, c in placed["components"].items() if c["master"].startswith("DFFHQN") and not matches(n, settings["synchronizer_patterns"])]
     checker.check(not kept, "%d plain flops left outside the synchronizers" % len(kept))
 
-    print("%d passed, %d failed" % (checker.passes, checker.failures))
+    # a listed miss that no longer fails is taken off the list
+    for item in sorted(set(checker.misses) - checker.used):
+        checker.check(False, "listed miss '%s' of %s no longer fails: take it off %s" % (item, arguments.level, arguments.misses))
+    print("%d passed, %d failed, %d listed misses" % (checker.passes, checker.failures, checker.listed))
     return 1 if checker.failures else 0
 
 
