@@ -54,7 +54,11 @@ that corner alone (SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at
 slow clock-to-output times. The models come from the functional constraints
 without a driving cell on the clock ports, since the model would count that
 driver into every arc. The macros have a typical view only, which serves
-every corner, so each figure through a macro is an estimate.
+every corner, so each figure through a macro is an estimate. In the views of
+the release runs, byte_tlast's clock-to-output at the smallest load of its
+table reads 305.9, 209.0 and 155.0 ps at SS, TT and FF in the 1.0 GHz grade
+(run 24) and 264.7, 180.9 and 134.3 ps in the 800 MHz grade (run 25), so
+each model carries its own corner's delays.
 
 The SDC files are the constraints of each mode as the block was signed off,
 read on the routed layout with propagated clocks, with the grade's clk_core
