@@ -240,8 +240,8 @@ and the rate would be 8/9 (0.89) bytes a cycle.
 Depths that are not four times a power of two give longer runs. For I = 255
 the longest found over every valid depth is 12 reads in a row (D = 19), which costs
 about 1.3%. At the minimum region size, the next codeword of a line becomes
-readable a few cycles after the one before has been read, which costs about
-0.3% when a single line carries the load.
+readable about three cycles after the one before has been read, which costs
+about 3 / N (0.3% at N = 255) when a single line carries the load.
 
 The figures below are from the unit testbench of the deinterleaver, run
 ``rate`` (one line, bytes offered every cycle, cw_ready high, symbols of up to
@@ -273,6 +273,18 @@ I = N = 64, D = 15, regions of 256 words against a minimum of 241, random
 symbols of up to 200 bytes) accepted 980 bytes per kcycle over the middle
 third of its input, and 997 with D = 5, where no region filled. Regions a
 little above the minimum avoid that loss.
+
+Symbols of whole lines cost more. A codeword starts only once its span
+(N + (I - 1)(D - 1) bytes) has been written, and the write side takes one byte
+a cycle. At each change of line, either the reads finish the previous line's
+complete codewords before the new line's span is written and then wait, or
+the writes fill the new line's region and wait while the reads drain the line
+before. The read side has no spare rate to recover those cycles. In the
+testbench's sustained_load case (16 lines, 15 + 15 bits a pair, N = I = 255,
+D = 2, minimum regions) that costs 6.0% of the cycles, and the minimum-region
+start gap about 3 / N more: 0.3% there, but 8% at N = 36. The measurements are
+in runs/byte_rate.rst, together with larger regions and the RTL changes that
+would recover the loss.
 
 Reset
 -----

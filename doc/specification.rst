@@ -271,7 +271,7 @@ Constellation
    Here o(s) is 0 1 for s = 0 and 1 0 for s = 1, so that the outer
    coordinate's sign is v(b-4) for X and v(b-5) for Y.
 
-   The points of the inner square (|X| and |Y| at most 2^(c-1) - 1) are those
+   The points of the inner square (``|X|`` and ``|Y|`` at most 2^(c-1) - 1) are those
    with v(b-1) = 0.
 
 Conformance with the recommendation
@@ -328,7 +328,7 @@ tone's constellation with the smallest metric as defined below. Because the
 distance is saturated, that is not always the nearest point at the corners of
 a cross constellation. The search is split by axis. For each
 coordinate and 1D coset (the values with X mod 4 = 1, or 3) it takes two
-ranges: the inner range, |X| up to the inner limit, and the outer range, above
+ranges: the inner range, ``|X|`` up to the inner limit, and the outer range, above
 the inner limit up to the outer limit.
 
 =============== ============= =============
@@ -451,6 +451,8 @@ needs has been written. A region is REGION_SIZE words from REGION_BASE in a
 xor w[11]) at address w[11:1]. Positions wrap modulo 4 x REGION_SIZE, and
 REGION_SIZE must be at least ceil((N + (I - 1)(D - 1)) / 4) + 2 words. A partial word
 is written at each symbol end and completed by the next write of that word.
+At the minimum, about three cycles are lost at each codeword start, and a
+region a few words larger avoids that on short codewords (see Rates).
 
 SECDED is the (39, 32) extended Hamming code of :doc:`microarchitecture`.
 Single-bit errors are corrected. SECDED_CORRECTED and SECDED_DOUBLE count
@@ -505,10 +507,19 @@ path keeps up. The byte path is bound by the deinterleaver's reads, one word
 read for each byte, and the writes, one for each four bytes, on two
 single-port macros. A write waits while a read takes its macro. With the macro
 choice spreading both evenly, one line at full load carries one byte per cycle
-(:doc:`deinterleaver` derives it), and 16 lines at near-minimum regions about
-0.98. When the byte FIFO in the packer fills, tone_ready falls and
-the trellis section holds, so a symbol loaded above about 7 bits a pair is
-throttled to the byte rate.
+(:doc:`deinterleaver` derives it). When the byte FIFO in the packer fills,
+tone_ready falls and the trellis section holds, so a symbol loaded above
+about 7 bits a pair is throttled to the byte rate.
+
+With several lines the rate is lower. A codeword of a line is read only once
+its whole span has been written, and the write side takes one byte a cycle,
+as the read side gives one. Lines arrive a symbol at a time, so at each change
+of line either the reads run out of complete codewords while the new line's
+span is still being written, or the writes wait on a full region while the
+reads drain the line before. Both sides run at the same rate, so these cycles
+are not made up later. At the minimum region size, the next codeword of a line
+also becomes readable about three cycles after the last one ends, which costs
+about 3 / N.
 
 The workload run of the testbench prints ``FIGURE pairs_per_kcycle N``: 1000
 times the pairs accepted divided by the clk_core cycles from the first to the
@@ -523,10 +534,12 @@ and minimum regions, 40,000 pairs, and ``FIGURE bytes_per_kcycle_hardest_rs
 N`` for the hardest Reed-Solomon setting accepted with KES_PE_COUNT 9:
 R = 16 on N = 36, the shortest codeword that runs at one byte per cycle, with
 8 errors in every codeword, on all 16 lines. Both figures are in the README
-with the run that made them. The byte rate at full loading stays about 6%
-below one byte per cycle. Minimum regions are not the cause (the same case with
-regions 8 words above the minimum gave 939 against 937), and the cause was not
-traced further.
+with the run that made them. They are 937 and 916, below one byte per cycle
+for the reasons above. In the first case 6.3% of the window's cycles issue
+no byte, 6.0% of them in idle runs of 136 to 143 cycles at changes of line.
+In the second 8.4% issue none, about three cycles at each codeword start,
+since N is short (runs/byte_rate.rst). Neither the Reed-Solomon decoder nor the output side
+holds the byte path in either case.
 
 Grades
 ------

@@ -99,3 +99,7 @@ runs/utilization.rst records the floorplan check's miss of the starting
 utilization on the netlists of runs 24 and 25 in the frozen outline, which
 CI found after the release, with the area that each unit added and two
 trial syntheses (not laid out).
+
+runs/byte_rate.rst traces the byte rate of the testbench's sustained_load
+run (937 and 916 bytes per kcycle) to the deinterleaver, with a cycle budget
+from probe runs of the release 1.2 RTL.
