@@ -118,6 +118,14 @@ an entry for an item that passes ('outline')  FAIL listed miss 'outline' of duxb
 an entry without its figure and reason        stops with the line number, exit 1
 ============================================= ==============================================
 
+CI on a clean clone of commit 5835332 with an empty HOME then passed all
+nine steps in 36 minutes, and its two floorplan steps printed::
+
+    MISS utilization at the floorplan 56.6% (target 53% +-2); listed up to 56.6: ...
+    27 passed, 0 failed, 1 listed misses
+    MISS utilization at the floorplan 56.7% (target 53% +-2); listed up to 56.7: ...
+    27 passed, 0 failed, 1 listed misses
+
 The routed layouts are not changed by this: both grades routed with no
 overflow and no DRC and passed sign-off at 61.2% and 60.8% routed
 utilization (runs 24 and 25). The miss stays open in the README.
