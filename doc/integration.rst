@@ -60,6 +60,14 @@ table reads 305.9, 209.0 and 155.0 ps at SS, TT and FF in the 1.0 GHz grade
 (run 24) and 264.7, 180.9 and 134.3 ps in the 800 MHz grade (run 25), so
 each model carries its own corner's delays.
 
+Flat timing of a chip can read hold inside a block a few ps worse than the
+block alone, with the chip's own clock drivers. Inside the block the least
+hold slack at FF, above the 10 ps hold uncertainty, is +10.3 ps in the
+1.0 GHz grade (a deinterleaver pick register, run 24) and +7.4 ps in the
+800 MHz grade (a scan shift path between configuration registers, run 25).
+The worst hold figures of the targets tables (+8.4 and +4.8 ps) are vec_in
+port paths, which the chip times against its own launch registers.
+
 The SDC files are the constraints of each mode as the block was signed off,
 read on the routed layout with propagated clocks, with the grade's clk_core
 period (1250 or 1000 ps) and the bounds that follow from it. The port budgets in them
