@@ -205,3 +205,21 @@ Seen to fail:
 * A copy in which the repair's other buffers were renamed as hold buffers gave
   10.4% of the cell area in hold buffers.
 * A DEF cut off before its components failed as unparsed.
+
+Floorplan check
+---------------
+
+CI also runs ``make floorplan-check`` on each grade's placed design. It holds
+the placed DEF and the flow's settings to the floorplan and scan targets: the
+utilization of the netlist at the floorplan (53% +- 2), the outline's aspect
+ratio, the macros' places, orientations and halos, row pieces and keep-outs,
+pin sides and layers, the routing layers, and the scan chains (complete,
+balanced within 10%, each scan flop once, a lockup latch at every domain
+change, no plain flop outside the synchronizers). It prints one line for each item and exits non-zero on a failure.
+
+A target that the layout misses for a known reason is listed for its level in
+``flow/floorplan_misses.csv`` with the largest figure that stands. The check
+prints such an item as ``MISS`` at or below that figure and fails it above,
+and it fails a listed item that no longer misses. The starting utilization
+of both grades is listed (runs/utilization.rst), where the seen-to-fail
+cases of the list are also recorded.
