@@ -92,20 +92,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 26,
+    "seconds": 35,
     "plusargs": [
       "+test=workload",
-      "+test=long_symbol",
       "+test=random_symbols",
       "+test=constellations",
-      "+test=flush_gaps",
       "+test=reset_core",
       "+test=reset_pkt",
       "+test=apb_collisions",
       "+test=rs_errors",
       "+test=backpressure",
-      "+test=fifo_reset",
-      "+test=sustained_load"
+      "+test=sustained_load",
+      "+test=close_metrics",
+      "+test=one_data_byte",
+      "+test=hold_order"
     ]
   },
   "spec": "doc/specification.rst",

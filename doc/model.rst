@@ -203,6 +203,11 @@ which the generator reads and never writes. The case recommendation_trellis is
 not the generator's: its files are typed by hand from the specification's
 example sequence of the encoder (``derivation.rst`` in its folder), the
 generator refuses to write it, and the model check decodes it like any other.
+The case close_metrics has no transmitter behind its first symbols: the
+generator writes their received points as fixed in ``model/generate.py`` and
+takes the expected output from the model's decoding of them, so the check of
+decoded bits against sent bits does not apply to it. The block-alignment check
+of ``model/check.py --alignment`` does, and passes.
 
 ===================== ====== ======= ========= =========================================================
 case                  pairs  beats   codewords exercises
@@ -269,6 +274,18 @@ noisy_cross           800    450     18        2 lines whose tables hold odd siz
                                                coset metrics are mostly the sum of the inner X and
                                                outer Y metrics. 176 wrong bits out of the trellis,
                                                which R = 0 passes on. Alignment-dependent.
+close_metrics         130    28      14        8 lines, R = 0, N = 6. The first symbol of each line
+                                               (3 or 4 pairs of sizes 2 to 6) has fixed received
+                                               points, found so that two paths into state zero end
+                                               within two metric units and one subset's two coset-pair
+                                               sums differ by at most two; clean symbols follow to
+                                               fill the codewords. The expected output is the model's
+                                               decoding of those points.
+one_data_byte         272    53      53        One data byte per codeword: N = 3 with R = 2 (24
+                                               codewords, up to one byte error) and N = 17 with
+                                               R = 16, I = 17, D = 2 (16 codewords, up to eight
+                                               errors), beside N = 1 with R = 0 (13 codewords).
+                                               Gaussian noise of 4. 20 codewords corrected.
 ===================== ====== ======= ========= =========================================================
 
 The regions of every line lie inside the 4096-word space without overlap. The

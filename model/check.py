@@ -415,7 +415,7 @@ def check_case(folder, alignment):
     # other block alignments
     if alignment:
         case = generate.CASES.get(name)
-        require(case is not None or name in generate.HAND_TYPED, "%s is not a case of the generator" % name)
+        require(name in generate.CASE_NAMES or name in generate.HAND_TYPED, "%s is not a case of the generator" % name)
         if case is None or not case.alignment_dependent:
             for offset in generate.OFFSETS:
                 other = generate.line_streams(generate.with_offset(steps, offset), configs)
@@ -466,8 +466,8 @@ def check_fresh(folder_names, cases_folder):
         for name in folder_names:
             if name in generate.HAND_TYPED:
                 continue
-            require(name in generate.CASES, "%s is not a case of the generator" % name)
-            generate.generate_case(generate.build_cases_by_name(name), scratch)
+            require(name in generate.CASE_NAMES, "%s is not a case of the generator" % name)
+            generate.write_case(name, scratch)
             for file_name in sorted(os.listdir(os.path.join(scratch, name))):
                 stored = os.path.join(cases_folder, name, file_name)
                 require(os.path.exists(stored) and filecmp.cmp(stored, os.path.join(scratch, name, file_name), shallow=False),

@@ -274,6 +274,25 @@ def sent_stream(transmitter):
     return bits
 
 
+def write_case_files(folder, writes, tones, codewords, symbols):
+    """Write config.hex, tones.hex, expect.hex and summary.hex of one case and return the summary counts."""
+    os.makedirs(folder, exist_ok=True)
+    beats = [beat for codeword in codewords for beat in model.output_beats(codeword)]
+    with open(os.path.join(folder, "config.hex"), "w") as handle:
+        handle.writelines(format_write(write) + "\n" for write in writes)
+    with open(os.path.join(folder, "tones.hex"), "w") as handle:
+        handle.writelines(tone + "\n" for tone in tones)
+    with open(os.path.join(folder, "expect.hex"), "w") as handle:
+        handle.writelines(model.format_beat(beat) + "\n" for beat in beats)
+    corrected = sum(1 for codeword in codewords if codeword.corrected)
+    uncorrectable = sum(1 for codeword in codewords if codeword.uncorrectable)
+    counts = [len(tones), len(beats), len(codewords), corrected, uncorrectable,
+              sum(len(codeword.data) for codeword in codewords), symbols, len(writes)]
+    with open(os.path.join(folder, "summary.hex"), "w") as handle:
+        handle.writelines("%08x\n" % count for count in counts)
+    return counts
+
+
 def generate_case(case, output):
     started = time.time()
     order, tones, steps, transmitters, impulses = transmit(case)
@@ -321,20 +340,8 @@ def generate_case(case, output):
 
     # files
     folder = os.path.join(output, case.name)
-    os.makedirs(folder, exist_ok=True)
-    beats = [beat for codeword in codewords for beat in model.output_beats(codeword)]
-    with open(os.path.join(folder, "config.hex"), "w") as handle:
-        handle.writelines(format_write(write) + "\n" for write in writes)
-    with open(os.path.join(folder, "tones.hex"), "w") as handle:
-        handle.writelines(tone + "\n" for tone in tones)
-    with open(os.path.join(folder, "expect.hex"), "w") as handle:
-        handle.writelines(model.format_beat(beat) + "\n" for beat in beats)
-    corrected = sum(1 for codeword in codewords if codeword.corrected)
-    uncorrectable = sum(1 for codeword in codewords if codeword.uncorrectable)
-    counts = [len(tones), len(beats), len(codewords), corrected, uncorrectable,
-              sum(len(codeword.data) for codeword in codewords), len(order), len(writes)]
-    with open(os.path.join(folder, "summary.hex"), "w") as handle:
-        handle.writelines("%08x\n" % count for count in counts)
+    counts = write_case_files(folder, writes, tones, codewords, len(order))
+    corrected, uncorrectable = counts[3], counts[4]
 
     swapped = [spec for spec in case.lines if spec.swap_table is not None]
     if swapped:
@@ -652,6 +659,17 @@ def build_cases():
         spec.payload = arm_payload(spec.table, rounds, rng)
     cases.append(CaseSpec("noisy_cross", 18, lines, noise=("gauss", 17.5), alignment_dependent=True))
 
+    # one data byte per codeword (N - R = 1), with errors up to T, beside N = 1
+    lines = [
+        LineSpec(model.LineConfig(0, length=3, check=2), random_table(random.Random(22), 9, (4, 5, 6)),
+                 target=24, errors=[0, 1, 0, 1, 1, 0, 0, 1] * 3),
+        LineSpec(model.LineConfig(1, length=17, check=16, block=17, depth=2),
+                 random_table(random.Random(23), 20, (6, 8, 10)),
+                 target=9, errors=[0, 8, 1, 7, 2, 6, 3, 5, 4]),
+        LineSpec(model.LineConfig(2, length=1, check=0), random_table(random.Random(24), 5, (2, 3)), target=12),
+    ]
+    cases.append(CaseSpec("one_data_byte", 22, lines, noise=("gauss", 4.0)))
+
     return cases
 
 
@@ -661,23 +679,107 @@ CASES = {case.name: case for case in build_cases()}
 HAND_TYPED = ("recommendation_trellis",)
 
 
+# close path metrics
+#
+# Each symbol below is received so that two of its paths into state zero end
+# within two metric units of each other, and on the chosen path one step has a
+# subset whose two coset-pair sums differ by at most two. Symbol k covers
+# subset k in that compare. The coordinates are in input units. The points
+# were found by a search against the model's metrics, and the symbols are sent
+# as they stand, with no transmitter behind them.
+CLOSE_SYMBOLS = (
+    (((2, 5), (5, 3), (4, 6)),
+     ((-72, -107, -34, -1), (-145, 11, 26, 1), (-93, 97, 139, 122))),
+    (((4, 4), (6, 5), (5, 4)),
+     ((0, 145, -93, 135), (-63, -94, 28, 131), (15, -141, 134, 131))),
+    (((3, 2), (6, 5), (5, 6)),
+     ((-17, -21, 149, 119), (-101, 119, 63, -69), (15, -111, 36, -102))),
+    (((6, 4), (4, 6), (6, 6)),
+     ((-66, -47, -61, -77), (90, 11, -58, -36), (-46, -92, -15, -148))),
+    (((6, 2), (3, 5), (3, 3)),
+     ((71, 84, -73, 114), (-11, -26, 109, -102), (-35, -60, 5, -100))),
+    (((2, 6), (3, 2), (3, 5), (6, 5)),
+     ((71, -44, 67, -116), (-117, -150, -17, -75), (7, -142, 95, -44), (-10, -42, -6, -62))),
+    (((6, 5), (3, 3), (6, 6)),
+     ((-95, -96, -133, -1), (52, -26, -52, -104), (-90, -34, 84, 59))),
+    (((6, 5), (3, 2), (4, 4), (2, 3)),
+     ((-76, -133, 87, 20), (-120, -58, 7, 50), (6, -61, -28, 41), (-48, -147, 0, -116))),
+)
+
+CLOSE_LENGTH = 6
+
+
+def close_metrics(output):
+    """One line per symbol above, R = 0 so that every decoded bit reaches the
+    output, and clean symbols after it to fill the codeword. The expected
+    output is the model's decoding of the received points, not sent data, so
+    the transmitter check of generate_case does not apply."""
+    rng = random.Random(21)
+    specs = []
+    for line, (table, _) in enumerate(CLOSE_SYMBOLS):
+        config = model.LineConfig(line, length=CLOSE_LENGTH, check=0)
+        specs.append(LineSpec(config, list(table)))
+    case = CaseSpec("close_metrics", 21, specs)
+    writes = config_writes(case)
+
+    rounds = max(-(-8 * CLOSE_LENGTH // symbol_bits(table)) for table, _ in CLOSE_SYMBOLS) + 1
+    tones = []
+    steps = []
+    for symbol in range(rounds):
+        for line, (table, received) in enumerate(CLOSE_SYMBOLS):
+            if symbol == 0:
+                coords_list = received
+            else:
+                take = lambda count: [rng.randrange(2) for _ in range(count)]
+                points = model.encode_symbol(table, take)
+                coords_list = [tuple(model.UNIT * value for value in point) for point in points]
+            for pair, (coords, sizes) in enumerate(zip(coords_list, table)):
+                last = pair == len(table) - 1
+                tones.append(model.format_tone(line, pair, last, coords))
+                steps.append(model.Step(line=line, pair=pair, last=last, coords=tuple(coords),
+                                        sizes=sizes, flush=False))
+    model.mark_steps(steps)
+
+    configs = {spec.config.line: spec.config for spec in specs}
+    bits = model.trellis_decode(steps)
+    codewords, _ = model.byte_path(steps, bits, configs)
+    counts = write_case_files(os.path.join(output, case.name), writes, tones, codewords, rounds * len(CLOSE_SYMBOLS))
+    return {
+        "pairs": counts[0], "symbols": counts[6], "codewords": counts[2], "corrected": counts[3],
+        "uncorrectable": counts[4], "miscorrected": 0, "bytes": counts[5], "writes": counts[7],
+        "bit_errors": None, "alignment": None, "impulses": 0, "seconds": 0.0,
+    }
+
+
+# cases whose received points are fixed, written by a function of their own
+RECEIVED_CASES = {"close_metrics": close_metrics}
+CASE_NAMES = list(CASES) + list(RECEIVED_CASES)
+
+
+def write_case(name, output):
+    """Write one generated case into output and return its counts."""
+    if name in RECEIVED_CASES:
+        return RECEIVED_CASES[name](output)
+    return generate_case(build_cases_by_name(name), output)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors of tests/cases.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--output", default=DEFAULT_OUTPUT, help="folder of the case folders")
     arguments = parser.parse_args()
-    names = arguments.names or list(CASES)
+    names = arguments.names or CASE_NAMES
     typed = [name for name in names if name in HAND_TYPED]
     if typed:
         parser.error("%s is typed by hand and is not written by the generator" % ", ".join(typed))
-    unknown = [name for name in names if name not in CASES]
+    unknown = [name for name in names if name not in CASE_NAMES]
     if unknown:
         parser.error("unknown case %s" % ", ".join(unknown))
     started = time.time()
     for name in names:
-        result = generate_case(build_cases_by_name(name), arguments.output)
+        result = write_case(name, arguments.output)
         print("%-20s pairs %6d symbols %4d codewords %3d corrected %3d uncorrectable %3d miscorrected %2d "
-              "bytes %6d writes %4d impulses %3d bit errors %4d alignment %s %.1f s"
+              "bytes %6d writes %4d impulses %3d bit errors %4s alignment %s %.1f s"
               % (name, result["pairs"], result["symbols"], result["codewords"], result["corrected"],
                  result["uncorrectable"], result["miscorrected"], result["bytes"], result["writes"],
                  result["impulses"], result["bit_errors"], result["alignment"], result["seconds"]))

@@ -83,9 +83,3 @@ reason = "APB addresses are word aligned, so the two low bits are ignored"
 [[retimed]]
 registers = ["u_back.u_reslicer.*"]
 reason = "synthesis moves the reslicer's slice and choice registers across the squaring; the equivalence check of the synthesized netlist against the RTL proves the block, and what these registers feed rests on the random runs"
-
-# second bench, for mutants that the main bench leaves alive
-[[extra_bench]]
-top = "duxbury_fec_extra_tb"
-files = ["tb/extra/duxbury_fec_extra_tb.sv"]
-plusargs = ["+test=close_metrics", "+test=one_data_byte", "+test=hold_order"]
