@@ -42,25 +42,33 @@ all ones. ``tb/README.rst`` says what each run drives and checks.
 =================== ==============================================================
 run                 scope
 =================== ==============================================================
-workload            16 lines back to back, ``FIGURE pairs_per_kcycle``; heavy load
-long_symbol         one 1024-pair symbol at 15 + 15 bits with random byte_tready
-random_symbols      random sizes, codes and interleavers, zero-entry lines, noise
+workload            16 lines back to back, ``FIGURE pairs_per_kcycle``; heavy load;
+                    the pass-through bus
+random_symbols      one 1024-pair symbol at 15 + 15 bits with random byte_tready;
+                    random sizes, codes and interleavers, zero-entry lines, noise
 constellations      odd sizes 3 to 15, zero entries, 1-bit pairs, points written
                     out from the constellation rules, the trellis case typed from
-                    the recommendation's encoder, own traffic at the outer points
-flush_gaps          idle gaps after symbol ends, one- and two-pair symbols,
+                    the recommendation's encoder, own traffic at the outer points;
+                    idle gaps after symbol ends, one- and two-pair symbols,
                     CONFIG_ERROR and CHECK_ERROR
 reset_core          every register and three core and APB reset pulses in traffic
-reset_pkt           packet-side reset pulses in mid-codeword
+reset_pkt           packet-side reset pulses in mid-codeword; resets with the output
+                    FIFO full
 apb_collisions      table rewrites under the update hold, lookups against APB
                     accesses, disable of a busy line
 rs_errors           Reed-Solomon errors up to T + 4, ties, SECDED injection, heavy
                     noise (noisy, and noisy_cross on cross constellations)
 backpressure        long byte_tready stretches at D = 8 and 64
-fifo_reset          resets with the output FIFO full
 sustained_load      byte rate in the steady state, ``FIGURE bytes_per_kcycle`` and
                     ``FIGURE bytes_per_kcycle_hardest_rs``
+close_metrics       paths into state zero within two metric units, R = 0
+one_data_byte       codewords with one data byte, with errors up to T
+hold_order          a pair 4 of a held line dropped, not held
 =================== ==============================================================
+
+The sign-off command allows twelve runs. The earlier runs long_symbol,
+flush_gaps and fifo_reset are parts of random_symbols, constellations and
+reset_pkt, each after a core reset, and check what they checked before.
 
 The reference model carries eleven self-checks (``python3 model/check.py``), each
 seen to fail on a planted fault (see :doc:`model`). The project's own checks
@@ -72,19 +80,22 @@ Coverage and mutants
 --------------------
 
 The coverage and mutant checks of the sign-off command run the testbench on the
-RTL. On the RTL of release 1.2 (commit d127018), in runs 24 and 25 (the
-release runs recorded in runs/), the main testbench alone reached:
+RTL. On the RTL of release 1.2 (commit d127018), with the main testbench of
+commit b395d37 alone, runs 26 (800 MHz grade) and 27 (1.0 GHz grade) reached
+the same figures:
 
 =================================== =========== ===========
 figure                              bar         reached
 =================================== =========== ===========
 lines                               90%         99.6%
 branches                            90%         98.6%
-mutants, all                        85%         26 of 30 caught
+mutants, all                        85%         29 of 30 caught
 mutants, control                    70%         19 of 20 caught
 =================================== =========== ===========
 
-Release 1.1's RTL (run 18) reached 99.5%, 98.1%, 29 of 30 and 20 of 20.
+The release runs 24 and 25 reached 26 of 30 and 19 of 20 with the main
+testbench of release 1.2, and release 1.1's RTL (run 18) reached 99.5%,
+98.1%, 29 of 30 and 20 of 20.
 
 The points not reached, listed in the check's ``uncovered.txt``, are corner
 states of the core-reset handshake and the read of KES_CONFIG in the
@@ -94,52 +105,47 @@ the Chien-Forney unit and the key-equation unit. The reslicer's arm cannot be
 reached: it needs the inner metric of both axes below a sum in which the Y
 metric is already the smaller outer one.
 
+Three runs answer the three mutants that the release 1.2 draw left alive with
+release 1.2's testbench, in logic that the 1.0 GHz grade changed. Their lines
+in the mutant check's ``mutants.csv`` (number, draw, verdict, the run that
+caught it, change), the same in runs 26 and 27:
+
+.. code-block:: text
+
+   12,all,caught,test=one_data_byte,"rtl/rs_decoder.sv:337: 'start_info.length - {3'd0, start_info.check} == 8'd1' stuck at 0 in 'if (d_start) begin', in the logic of u_rs.d_final"
+   16,all,caught,test=hold_order,"rtl/tone_in.sv:156: u_front.input_stage.slice_pair_next[2] stuck at 0 in 'slice_pair_next == 10'd0', in the logic of u_front.input_stage.held (Yosys's $logic_not, pin A, bit 2 of 10)"
+   23,all,caught,test=close_metrics,"rtl/branch_metric.sv:37: bit 1 of '~{2'd0, d}' stuck at 1 in 'first_sum ^ first_carry ^ second_c', in the logic of u_front.subset_metrics.metrics (Yosys's $xor, pin B, bit 1 of 13)"
+
+one_data_byte sends codewords with one data byte, where the decoder's output
+pass must flag its first byte as the last. hold_order sends a pair with
+tone_pair 4 on a line under the update hold, which the interface (Update
+hold) says is never held but dropped with CHECK_ERROR; a hold decision that
+takes pair 4 for the start of a symbol holds it, and the pair behind it is not
+taken within 40 cycles. close_metrics sends symbols whose paths into state
+zero end within two metric units while one subset's two coset-pair sums differ
+by at most two, with R = 0, so that a compare off by two in the branch-metric
+unit changes decoded bytes. Each checks the block against the reference
+model's expected output (close_metrics, one_data_byte and the case behind the
+stray pair of hold_order) or against the interface's rule (the stray pair).
+
 The draw on the release 1.1 RTL first left a second survivor, a bit of the
 second tone's outer-Y metric for 2D coset 3 in the slicer, which changes the
 output only where path decisions are close on cross constellations. The
 vector case noisy_cross was added for it and catches it (run record
-recommendation_trellis). One mutant survived that draw, and survives the
-release 1.2 draw too. It inverts bit 0 of the byte value written into the bit
-packer's FIFO for an entry that carries no byte (``bit_packer.sv``, the FIFO
-write). Such an entry only carries the mark of a symbol end, with its byte
-flag clear, and the deinterleaver takes the byte only when that flag is set,
-so the changed value reaches no register that any output depends on. No port
-can observe it.
+recommendation_trellis).
 
-Extra testbench
----------------
+Two mutants survive in both grades, and no port can observe either:
 
-The draw on the RTL of release 1.2 left three more survivors with the main
-testbench, in logic that the 1.0 GHz grade changed: the last-byte flag of the
-decoder's output pass for a codeword with one data byte, the input stage's
-hold decision, and a bit of the branch-metric unit's compare. A second
-testbench, ``duxbury_fec_extra_tb`` in ``tb/extra``, answers them. The
-coverage and mutant checks run it beside the main testbench, but it does not
-count at a release, where the main testbench alone must reach the bars. Its
-vectors are in ``tests/extra``, written by ``model/generate_extra.py``. Each
-run starts from the core reset and sends its pairs back to back.
-
-=============== ==============================================================
-run             scope
-=============== ==============================================================
-close_metrics   eight short symbols, one per line, received so that two paths
-                into state zero end within two metric units while one
-                subset's two coset-pair sums differ by at most two, R = 0
-one_data_byte   codewords with one data byte (N = 3 with R = 2, N = 17 with
-                R = 16) with errors up to T, beside N = 1 with R = 0
-hold_order      a pair with tone_pair 4 on a line under the update hold is
-                dropped with CHECK_ERROR and the next pair is taken within 40
-                cycles, then the close_metrics case follows
-=============== ==============================================================
-
-close_metrics catches a branch-metric compare that is off by two near equal
-sums, one_data_byte a wrong last-byte flag when N - R = 1, and hold_order a
-hold that takes pair 4 for the start of a symbol. Each was seen to fail with
-its mutation applied by hand. With both testbenches the draw catches 29 of 30
-and 19 of 20. The survivor in control logic lets a step without real bits
-write the bit packer's FIFO. Such a write covers at most four free slots at
-the write pointer, which the next real step writes again before they are
-read, so no port can observe it either.
+* Number 0 (all) inverts bit 0 of the byte value written into the bit
+  packer's FIFO for an entry that carries no byte (``bit_packer.sv``, the FIFO
+  write). Such an entry only carries the mark of a symbol end, with its byte
+  flag clear, and the deinterleaver takes the byte only when that flag is set,
+  so the changed value reaches no register that any output depends on. It
+  survived the release 1.1 and release 1.2 draws too.
+* Number 97 (control) lets a step without real bits write the bit packer's
+  FIFO (``step_real`` stuck at 1). Such a write covers at most four free slots
+  at the write pointer, which the next real step writes again before they are
+  read.
 
 Not checked
 -----------

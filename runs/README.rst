@@ -103,3 +103,10 @@ trial syntheses (not laid out).
 runs/byte_rate.rst traces the byte rate of the testbench's sustained_load
 run (937 and 916 bytes per kcycle) to the deinterleaver, with a cycle budget
 from probe runs of the release 1.2 RTL.
+
+runs/testbench.rst records runs 26 (800 MHz grade) and 27 (1.0 GHz grade):
+the sign-off command's design, bench, coverage and mutant checks alone, on
+clean clones of commit b395d37, whose main testbench holds the three runs
+that a second testbench held after release 1.2. They made no layout. Both
+reached 99.6% of lines, 98.6% of branches and 29 of 30 and 19 of 20
+mutants, with the bench figures of runs 24 and 25.
