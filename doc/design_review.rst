@@ -24,7 +24,8 @@ the fix, and the test or run that covers it.
      - The trellis section advances as one pipeline under one clock gate, and
        tone_ready needs room for two steps of bits only (byte FIFO of about 32
        bytes).
-     - bench run long_symbol (byte_tready toggling, against the model)
+     - bench run random_symbols, its long_symbol part (byte_tready toggling,
+       against the model)
    * - S2
      - Reversal through the decoded block's own bank meets block j+4's
        survivor writes and the merge reads on the same ports at every block
@@ -41,14 +42,14 @@ the fix, and the test or run that covers it.
      - serious
      - Flush steps (state zero, no bits) go through the normal pipeline on
        idle cycles, and a real pair takes the next slot.
-     - bench run flush_gaps (gaps of 0 to 200 cycles)
+     - bench run constellations, its flush_gaps part (gaps of 0 to 200 cycles)
    * - S4
      - rst_pkt_n low for two cycles with the FIFO not empty: the reader
        restarts at zero against an old write pointer and streams stale beats.
      - serious
      - Reset handshake across out_fifo: either reset stops both sides, and
        pointers are cleared only while both are stopped.
-     - bench run fifo_reset; crossings check
+     - bench run reset_pkt, its fifo_reset part; crossings check
    * - S5
      - The east half could not hold the deinterleaver pair beside a bus
        corridor.
@@ -61,7 +62,8 @@ the fix, and the test or run that covers it.
      - moderate
      - 2-bit decisions (32 bits) and the tags in the other half of the
        survivor word.
-     - bench run flush_gaps (1- and 2-pair symbols of alternating lines)
+     - bench run constellations, its flush_gaps part (1- and 2-pair symbols of
+       alternating lines)
    * - M2
      - A 2-cycle core reset after the core took a write makes the core apply
        it again on default registers.
@@ -146,8 +148,8 @@ the fix, and the test or run that covers it.
        table, the size-3 constellation, 1-bit pairs joined ahead of
        tone_data, and slicing inside the real constellation with one more
        front stage.
-     - bench runs constellations, random_symbols, flush_gaps and
-       apb_collisions; the model's self-checks
+     - bench runs constellations (with its flush_gaps part), random_symbols
+       and apb_collisions; the model's self-checks
    * - R4
      - A disabled line is reconfigured while its old data is in flight.
      - serious
@@ -208,7 +210,8 @@ the re-ordered table, and the host's timing of a re-ordered table is stated.
        only u4. With b = 2 the pair carries u1 alone.
      - vector case odd_tone_count (second sizes 2, 3, 4, 5 and 15) in run
        constellations; zero-entry lines in random_symbols; a (0, 2) one-pair
-       symbol in flush_gaps; the model's zero-entry round trip
+       symbol in the flush_gaps part of constellations; the model's
+       zero-entry round trip
    * - A corner point of the size-7 cross under noise
      - for every received point tried the metric equals the smallest over
        every real point of the coset; on equal terms the point with the inner

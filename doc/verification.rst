@@ -165,7 +165,8 @@ Not checked
   w2 and w3, which a maximum-likelihood receiver would. The bench and the model
   hold the block to the specification's rule, not to the best decision.
 * A termination pair with x = 0 occurs only in a symbol of one or two pairs.
-  The bench's flush_gaps run sends one such symbol; no vector case has one.
+  The flush_gaps part of the bench's constellations run sends one such
+  symbol; no vector case has one.
 * Simulation with back-annotated delays is not run. Timing is judged by the
   sign-off command's static timing at SS and FF with extracted parasitics.
 * Fault coverage of the scan chains (test patterns) is not measured; the
