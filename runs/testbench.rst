@@ -60,6 +60,17 @@ No second testbench exists in these runs, so each was caught by a run of the
 main testbench. The two survivors are the ones that no port can observe
 (doc/verification, Coverage and mutants).
 
+Vectors
+-------
+
+The two cases of the three runs moved from the second testbench's folder to
+tests/cases, and model/generate.py writes them. ``make cases`` then rewrote
+every generated case, and git showed no file changed, so the moved files are
+the generator's. ``python3 model/check.py --alignment`` passed on all 21 case
+folders (the model decodes each case to its expect.hex, also with other block
+alignments), and ``python3 model/check.py --alignment --fresh close_metrics
+one_data_byte sustained_load`` passed.
+
 Run time
 --------
 
