@@ -115,3 +115,32 @@ hold_order           6 us           0.1 s     new
 ==================== ============== ========= ===================================
 
 Wall times are from the bench check alone at ten runs at a time.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit e545122 (the testbench of b395d37 and
+the documents of runs 26 and 27), started with an empty HOME and only PATH
+set, passed all nine steps in 28 minutes 24 seconds:
+
+====================== ========
+step                   time
+====================== ========
+grade-designs          0 s
+sign-off-function      377 s
+flow                   108 s
+equivalence            75 s
+early                  521 s
+floorplan              8 s
+flow-1g                84 s
+early-1g               524 s
+floorplan-1g           7 s
+====================== ========
+
+Both floorplan steps printed the listed miss of the starting utilization
+(56.6% and 56.7%) and passed. The two CI runs on clean clones of 5835332 and
+802d548, with the second testbench, took 35 minutes 56 seconds and 34 minutes
+6 seconds, with the function step at 636 s and 567 s and the early steps at
+576 to 607 s. The function step is the one that the testbench changes; the
+early steps run no testbench, so their 80 s less here is the machine's
+variation.
