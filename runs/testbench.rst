@@ -116,6 +116,24 @@ hold_order           6 us           0.1 s     new
 
 Wall times are from the bench check alone at ten runs at a time.
 
+Gate simulation
+---------------
+
+The gate-simulation check is not part of this job's checks, but the next
+release needs it with this testbench. It ran on the release 1.2 netlists of
+runs 25 and 24 (the synthesized and the routed netlist of each grade, from
+the release databases), from a clone of commit 1fa9f00, one grade after the
+other at fourteen runs at a time::
+
+   signoff run signoff/duxbury_fec.toml -j 14 --only gatesim --out ...
+   PASS  gatesim      24 of 24 items passed, 536 s
+   signoff run signoff/duxbury_fec_1g.toml -j 14 --only gatesim --out ...
+   PASS  gatesim      24 of 24 items passed, 518 s
+
+Each of the twelve runs passed on both netlists of each grade, from the
+check's random starts and from all ones. The release runs' gate simulation
+took 4,637 s (run 25, ten at a time) with release 1.2's testbench.
+
 CI
 --
 
