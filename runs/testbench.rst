@@ -131,8 +131,8 @@ other at fourteen runs at a time::
    PASS  gatesim      24 of 24 items passed, 518 s
 
 Each of the twelve runs passed on both netlists of each grade, from the
-check's random starts and from all ones. The release runs' gate simulation
-took 4,637 s (run 25, ten at a time) with release 1.2's testbench.
+check's random starts and from all ones. Run 25's gate simulation took
+4,637 s, ten runs at a time, with release 1.2's testbench.
 
 CI
 --
