@@ -81,8 +81,11 @@ Coverage and mutants
 
 The coverage and mutant checks of the sign-off command run the testbench on the
 RTL. On the RTL of release 1.2 (commit d127018), with the main testbench of
-commit b395d37 alone, runs 26 (800 MHz grade) and 27 (1.0 GHz grade) reached
-the same figures:
+commit b395d37 alone, runs 26 (800 MHz grade) and 27 (1.0 GHz grade) passed
+all twelve runs with the figures of the release runs (1000 pairs per kcycle
+in workload, 937 bytes per kcycle in the steady state and 916 in the hardest
+Reed-Solomon case) and reached the same coverage and mutant figures
+(runs/testbench.rst):
 
 =================================== =========== ===========
 figure                              bar         reached
