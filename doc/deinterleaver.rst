@@ -36,9 +36,8 @@ written         bytes whose word has been written to a macro
 codeword base   first position of the next codeword to be read, with its word offset
 =============== ==================================================================
 
-The write side keeps the word offset of its next word for each line. It
-starts at zero and steps by one, wrapping at S, with every word that lane 3
-completes, so neither side needs a divider or a multiplier per byte.
+The write side finds a word offset from the codeword base and its own
+distance from it, so neither side needs a divider or a multiplier per byte.
 
 Write side
 ----------
@@ -48,11 +47,9 @@ entry is full (or while either reset is asserted). Lanes 0 to 2 of the word in
 progress are kept for each line. A word is written when its lane 3 arrives,
 and a partial word is written at each symbol-end mark, with its missing lanes
 as zero. The next write of that word carries the earlier lanes again, so it
-completes the word. The head line is held both as a number and one-hot, and
-the one-hot copy selects the line's counts, offset, partial word and region
-base. A word then passes an encode stage, which adds the region base, chooses
-the macro and computes the check bits, and waits in a write buffer of two
-words.
+completes the word. A word then passes an encode stage, which adds the region
+base, chooses the macro and computes the check bits, and waits in a write
+buffer of two words.
 
 Bytes of every line are written, whether or not its LINE_ENABLE bit is set.
 The tone input drops the pairs of a disabled line, so a byte that arrives
@@ -102,7 +99,7 @@ written in order, so codeword c can be read once
 
 The right-hand side is the codeword base plus the span N + (D - 1)(I - 1).
 The span of every line is kept in a register and refreshed by one shared
-multiplier that visits a line each cycle, so each span is at most 21 cycles
+multiplier that visits a line each cycle, so each span is at most 19 cycles
 old. The settings of a line change only while it is disabled and not busy, and
 the APB writes that change them and then enable the line take far longer, so
 the span is always current when the line's first byte arrives. A line with
@@ -115,24 +112,17 @@ Read side
 ---------
 
 A round-robin pointer chooses among the lines with a readable codeword, and
-it moves past the line chosen. The pointer is kept as a mask of the lines
-above the one last started, and the first readable line in the mask, or else
-the lowest readable line, is taken. The choice is made a cycle ahead and held
-one-hot, and it selects the line's settings and codeword base for the start.
-The next codeword therefore starts in the cycle after the last byte of the one
-before is issued, and codewords follow each other without a gap. A line that
-has just started a codeword is left out of the choice for two cycles, while
-its readable flag catches up with its new codeword base. Its base word offset
-is stepped in the cycle after the start, before it can be chosen again.
+it moves past the line chosen. The choice is made a cycle ahead, so the next
+codeword starts in the cycle after the last byte of the one before is
+issued, and codewords follow each other without a gap. A line that has just
+started a codeword is left out of the choice for two cycles, while its
+readable flag catches up with its new codeword base.
 
 The read engine issues one byte a cycle. It walks the codeword by row and
 column: byte k is in row floor(k / I) and column j = k mod I. Within a row the
 position steps by D, and after column I - 1 it moves to the next row base,
 I positions after the last. Each step adds at most 255 bytes to a word offset
-and lane, and a single subtraction of S wraps the offset. The difference of
-the step and S is taken when the codeword starts, so the plain and the wrapped
-offset are formed side by side and the sign of the wrapped one selects. The
-flags for the last byte and the last column are found a cycle ahead.
+and lane, and a single subtraction of S wraps the offset.
 
 ============ ======================================================================
 cycle        stage
@@ -196,12 +186,12 @@ Disabled lines
 ~~~~~~~~~~~~~~
 
 A disabled line is retired once trellis_line_busy and every condition of its
-busy bit are low. Its three counts, its write offset and its readable flag are
-then cleared, which drops its incomplete codeword and its partial word. A
-codeword that is readable or being read when the line is disabled is sent
-first, and bytes that wait in the input buffer are written first, because they
-may complete a codeword. trellis_line_busy follows LINE_ENABLE one cycle late,
-so a line is retired in the second cycle after its bit falls at the earliest.
+busy bit are low. Its three counts and its readable flag are then cleared,
+which drops its incomplete codeword and its partial word. A codeword that is
+readable or being read when the line is disabled is sent first, and bytes that
+wait in the input buffer are written first, because they may complete a
+codeword. trellis_line_busy follows LINE_ENABLE one cycle late, so a line is
+retired in the second cycle after its bit falls at the earliest.
 
 Without the retirement the counts of the old bytes would stay. Settings written
 while the line is disabled (a shorter N, for example) could then find them
@@ -312,12 +302,3 @@ longest path, built for speed     909 ps, codeword base update at a codeword sta
 
 The per-line state (the three counts, word offset, span, partial word and
 flag) is 1,584 of the flip-flops.
-
-The registers added for the 1.0 GHz grade (the one-hot head and picked lines,
-the write offset of each line, the region base in the encode stage, the wrap
-differences and last-byte flags of the engine, and one more stage of the span
-multiplier) bring the unit to 2,806 flip-flops in the synthesis of the whole
-block, against 2,378 before. They leave the timing at every port as it was.
-Placed at a 1000 ps clock, with ideal clocks and wires estimated from
-placement, the unit's worst setup slack at SS is 30 ps, on the compare that
-sets a line's readable flag.

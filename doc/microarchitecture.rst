@@ -120,10 +120,8 @@ The line stage compares the coordinate with the ends of each range, taken from
 a table indexed by the size and, for the outer range, by the sign of the
 coordinate. The squares are looked up at the start of the coset stage, where the metric
 min(mx_i + my_f, mx_f + my_i) is taken as the smallest of mx_i + my_i,
-mx_i + my_o and mx_o + my_i. A choice along one axis compares the two roots,
-since squares keep their order, and the choice between the two cross terms is
-the sign of a four-operand sum formed beside the adds, so no compare waits for
-an add. Size 3 takes the smaller of mx_i + my_i and mx_o + my_o, and size 0 gives 0. An empty
+mx_i + my_o and mx_o + my_i, so the three adds run before any compare. Size 3
+takes the smaller of mx_i + my_i and mx_o + my_o, and size 0 gives 0. An empty
 outer range is held as floor(d / 4) = 31 (metric 961). The outer range of
 sizes 7 and more is taken on the side of zero that the coordinate lies on,
 because on the other side its distance is at least 288 units and saturates.

@@ -377,12 +377,6 @@ T. For every state T the new metric is the smallest
 of the four sums PM(S) + BM(i), and its decision is d = 2 u2 + u1 of that
 branch. Equal sums take the lowest d.
 
-Two sums are compared without forming them first: PM(S_a) + BM(i) is
-smaller than PM(S_b) + BM(j) when PM(S_a) - PM(S_b) + (BM(i) - BM(j)) is
-negative modulo 2^16, which gives the same result. The twelve branch-metric
-differences of one parity are formed once, from a copy of the branch-metric
-register, and each serves eight states.
-
 The first step of each DMT symbol starts from state zero: every state that can't
 be reached from state zero in one step gets metric PM(0) + 16384 and decision
 0, and the reachable ones (T3 = T2 = 0, reached with u1 = T0 and u2 = T1)

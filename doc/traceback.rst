@@ -58,9 +58,6 @@ from advance 32(b + 7) + 5, after the forward read of block b has ended.
 
 The received point of step m is written in advance m and read by the decode
 pointer in advance m + 65 + 2 (31 - (m mod 32)), which is at most m + 127.
-The macro is read one advance ahead of the row above and the word is held in
-a register, so it reaches the reslicer in that advance. The early address
-never lies in the block being written.
 Step m + 128 overwrites it in the next advance at the earliest. The buffer's
 read and write addresses of one advance differ by 65 + 2k modulo 128, which is
 never zero.
@@ -105,18 +102,14 @@ machine in the run record recommendation_trellis showed.
 Reslicer
 --------
 
-The reslicer is a pipeline of four register stages after the decode read.
-The received buffer reads each word one advance early and holds it in a
-register, so the held stage starts from a flop rather than from the macro's
-output:
+The reslicer is a pipeline of four register stages after the decode read:
 
 ====== ========= ===================================================================
 stage  advance   contents
 ====== ========= ===================================================================
 held   n + 1     for each coordinate and 1D coset, the nearest value in the inner
-                 and in the outer range (its level), the squared 1D metric of
-                 each and a flag for the smaller range, the sizes, the
-                 decision, u0 and the tags
+                 and in the outer range (its level) and floor(d / 4) of each, the
+                 sizes, the decision, u0 and the tags
 slice  n + 2     for each tone and 2D coset, the metric and the point, each
                  coordinate with a flag for the outer range
 chosen n + 3     u3, the two chosen points with their flags, and their cosets

@@ -38,35 +38,23 @@ module deinterleaver (
   localparam int OUT_DEPTH = 8;
 
   // word offset after moving a position forward by amount bytes
-  // wrap = amount / 4 - size is found a cycle earlier, so the wrapped sum is
-  // formed beside the plain one and no compare follows the adder.
   function automatic logic [12:0] advance_word(
     input logic [12:0] word,
     input logic [1:0]  lane,
     input logic [7:0]  amount,
-    input logic [14:0] wrap
-  );
-    logic        carry;
-    logic [12:0] sum;
-    logic [14:0] wrapped;
-    carry = 1'(({1'b0, lane} + {1'b0, amount[1:0]}) >> 2);
-    sum = word + {7'd0, amount[7:2]} + {12'd0, carry};
-    wrapped = {2'd0, word} + wrap + {14'd0, carry};
-    advance_word = wrapped[14] ? sum : wrapped[12:0];
-  endfunction
-
-  function automatic logic [14:0] wrap_amount(
-    input logic [5:0]  words,
     input logic [12:0] size
   );
-    wrap_amount = {9'd0, words} - {2'd0, size};
+    logic [13:0] sum;
+    logic [12:0] wrapped;
+    sum = {1'b0, word} + {8'd0, amount[7:2]} + {13'd0, 1'(({1'b0, lane} + {1'b0, amount[1:0]}) >> 2)};
+    wrapped = sum[12:0] - size;
+    advance_word = sum >= {1'b0, size} ? wrapped : sum[12:0];
   endfunction
 
   // line enable edges
   logic [15:0] enable_seen;
   logic [15:0] line_start;
   logic [15:0] line_retire;
-  logic [15:0] line_clear;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n)
@@ -76,25 +64,18 @@ module deinterleaver (
   end
 
   assign line_start = line_enable & ~enable_seen;
-  assign line_clear = line_start | line_retire;
 
   // codeword span, N + (D - 1)(I - 1), one line a cycle, the product in two halves
   logic [3:0]  sweep_line;
-  logic [4:0]  sweep_valid;
+  logic [2:0]  sweep_valid;
   logic [3:0]  sweep_line_a;
   logic [3:0]  sweep_line_b;
-  logic [3:0]  sweep_line_c;
-  logic [3:0]  sweep_line_d;
-  logic        sweep_length_zero;
-  logic [12:0] sweep_low_sum;
-  logic [11:0] sweep_high;
   logic [7:0]  sweep_block_less;
   logic [7:0]  sweep_depth_less;
   logic [7:0]  sweep_length_a;
   logic [7:0]  sweep_length_b;
   logic [11:0] sweep_product_low;
   logic [11:0] sweep_product_high;
-  logic [15:0] sweep_span;
   logic [15:0] span [16];
 
   always_ff @(posedge clk_core) begin
@@ -103,11 +84,10 @@ module deinterleaver (
       sweep_valid <= '0;
     end else begin
       sweep_line <= sweep_line + 4'd1;
-      sweep_valid <= {sweep_valid[3:0], 1'b1};
+      sweep_valid <= {sweep_valid[1:0], 1'b1};
     end
   end
 
-  // a zero length never becomes readable
   always_ff @(posedge clk_core) begin
     sweep_line_a <= sweep_line;
     sweep_block_less <= il_block[sweep_line] - 8'd1;
@@ -117,20 +97,15 @@ module deinterleaver (
     sweep_product_low <= sweep_block_less * sweep_depth_less[3:0];
     sweep_product_high <= sweep_block_less * sweep_depth_less[7:4];
     sweep_length_b <= sweep_length_a;
-    sweep_line_c <= sweep_line_b;
-    sweep_length_zero <= sweep_length_b == 8'd0;
-    sweep_low_sum <= {1'b0, sweep_product_low} + {5'd0, sweep_length_b};
-    sweep_high <= sweep_product_high;
-    sweep_line_d <= sweep_line_c;
-    sweep_span <= sweep_length_zero ? '1 : {3'd0, sweep_low_sum} + {sweep_high, 4'd0};
   end
 
+  // a zero length never becomes readable
   always_ff @(posedge clk_core) begin
     for (int line = 0; line < 16; line++) begin
       if (!reset_n)
         span[line] <= '1;
-      else if (sweep_valid[4] && sweep_line_d == 4'(line))
-        span[line] <= sweep_span;
+      else if (sweep_valid[2] && sweep_line_b == 4'(line))
+        span[line] <= sweep_length_b == 8'd0 ? '1 : {4'd0, sweep_product_low} + {sweep_product_high, 4'd0} + {8'd0, sweep_length_b};
     end
   end
 
@@ -140,12 +115,11 @@ module deinterleaver (
   logic [14:0] base_count [16];
   logic [12:0] base_word [16];
   logic [23:0] partial_word [16];
-  logic [12:0] write_offset [16];
   logic [15:0] readable;
 
   always_ff @(posedge clk_core) begin
     for (int line = 0; line < 16; line++) begin
-      if (!reset_n || line_clear[line])
+      if (!reset_n || line_start[line] || line_retire[line])
         readable[line] <= 1'b0;
       else
         readable[line] <= {1'b0, written_count[line] - base_count[line]} >= span[line];
@@ -156,13 +130,11 @@ module deinterleaver (
   logic       head_valid;
   logic [7:0] head_byte;
   logic [3:0] head_line;
-  logic [15:0] head_select;
   logic       head_has_byte;
   logic       head_symbol_end;
   logic       spare_valid;
   logic [7:0] spare_byte;
   logic [3:0] spare_line;
-  logic [15:0] spare_select;
   logic       spare_has_byte;
   logic       spare_symbol_end;
   logic       head_pop;
@@ -189,20 +161,17 @@ module deinterleaver (
     if (head_pop && spare_valid) begin
       head_byte <= spare_byte;
       head_line <= spare_line;
-      head_select <= spare_select;
       head_has_byte <= spare_has_byte;
       head_symbol_end <= spare_symbol_end;
     end else if (input_push && (head_pop || !head_valid)) begin
       head_byte <= pk_byte;
       head_line <= pk_line;
-      head_select <= 16'd1 << pk_line;
       head_has_byte <= pk_has_byte;
       head_symbol_end <= pk_symbol_end;
     end
     if (input_push && head_valid && !head_pop) begin
       spare_byte <= pk_byte;
       spare_line <= pk_line;
-      spare_select <= 16'd1 << pk_line;
       spare_has_byte <= pk_has_byte;
       spare_symbol_end <= pk_symbol_end;
     end
@@ -226,7 +195,6 @@ module deinterleaver (
   logic        encode_move;
   logic [3:0]  encode_line;
   logic [11:0] encode_offset;
-  logic [11:0] encode_base;
   logic [31:0] encode_data;
   logic [14:0] encode_count;
   logic [1:0]  slot_valid;
@@ -253,33 +221,15 @@ module deinterleaver (
   logic        head_stall;
   logic        head_accept;
   logic        head_write;
-  logic [12:0] head_offset;
-  logic [12:0] head_offset_next;
+  logic [12:0] head_base_words;
+  logic [13:0] head_offset_sum;
+  logic [11:0] head_offset_wrapped;
+  logic [11:0] head_offset;
   logic [31:0] head_data;
 
-  // one-hot select of the head line
-  logic [14:0] head_base_count;
-  logic [11:0] head_base;
-  logic [23:0] head_partial;
-
-  always_comb begin
-    head_accepted = '0;
-    head_size = '0;
-    head_base_count = '0;
-    head_offset = '0;
-    head_base = '0;
-    head_partial = '0;
-    for (int line = 0; line < 16; line++) begin
-      head_accepted = head_accepted | accepted_count[line] & {15{head_select[line]}};
-      head_size = head_size | region_size[line] & {13{head_select[line]}};
-      head_base_count = head_base_count | base_count[line] & {15{head_select[line]}};
-      head_offset = head_offset | write_offset[line] & {13{head_select[line]}};
-      head_base = head_base | region_base[line] & {12{head_select[line]}};
-      head_partial = head_partial | partial_word[line] & {24{head_select[line]}};
-    end
-  end
-
+  assign head_accepted = accepted_count[head_line];
   assign head_lane = head_accepted[1:0];
+  assign head_size = region_size[head_line];
 
   // oldest unread position of the line, read side first
   always_comb begin
@@ -288,12 +238,12 @@ module deinterleaver (
     else if (engine_active && engine_line == head_line)
       head_protect = engine_protect;
     else
-      head_protect = head_base_count[14:2];
+      head_protect = base_count[head_line][14:2];
   end
 
   assign head_words_ahead = head_accepted[14:2] - head_protect;
   assign head_full = head_words_ahead >= head_size;
-  assign head_hold = |(head_select & (readable | line_reading | line_writing));
+  assign head_hold = readable[head_line] || line_reading[head_line] || line_writing[head_line];
 
   assign head_word_done = head_has_byte ? head_lane == 2'd3 || head_symbol_end : head_symbol_end && head_lane != 2'd0;
   assign head_emit = head_word_done && !(head_has_byte && head_full);
@@ -304,14 +254,15 @@ module deinterleaver (
   assign head_accept = head_pop && head_has_byte && !head_full;
   assign head_write = head_pop && head_emit;
 
-  // the write offset is counted per line, a word at a time, instead of being
-  // found from the codeword base
-  assign head_offset_next = head_offset + 13'd1 == head_size ? 13'd0 : head_offset + 13'd1;
+  assign head_base_words = head_accepted[14:2] - base_count[head_line][14:2];
+  assign head_offset_sum = {1'b0, base_word[head_line]} + {1'b0, head_base_words};
+  assign head_offset_wrapped = head_offset_sum[11:0] - head_size[11:0];
+  assign head_offset = head_offset_sum >= {1'b0, head_size} ? head_offset_wrapped : head_offset_sum[11:0];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       if (lane < 3 && 2'(lane) < head_lane)
-        head_data[8 * lane +: 8] = head_partial[8 * (lane % 3) +: 8];
+        head_data[8 * lane +: 8] = partial_word[head_line][8 * (lane % 3) +: 8];
       else if (2'(lane) == head_lane && head_has_byte)
         head_data[8 * lane +: 8] = head_byte;
       else
@@ -321,26 +272,17 @@ module deinterleaver (
 
   always_ff @(posedge clk_core) begin
     for (int line = 0; line < 16; line++) begin
-      if (!reset_n || line_clear[line])
+      if (!reset_n || line_start[line] || line_retire[line])
         accepted_count[line] <= '0;
-      else if (head_accept && head_select[line])
+      else if (head_accept && head_line == 4'(line))
         accepted_count[line] <= head_accepted + 15'd1;
     end
   end
 
   always_ff @(posedge clk_core) begin
     for (int line = 0; line < 16; line++) begin
-      if (!reset_n || line_clear[line])
-        write_offset[line] <= '0;
-      else if (head_accept && head_select[line] && head_lane == 2'd3)
-        write_offset[line] <= head_offset_next;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    for (int line = 0; line < 16; line++) begin
       for (int lane = 0; lane < 3; lane++) begin
-        if (head_accept && head_select[line] && head_lane == 2'(lane))
+        if (head_accept && head_line == 4'(line) && head_lane == 2'(lane))
           partial_word[line][8 * lane +: 8] <= head_byte;
       end
     end
@@ -365,8 +307,7 @@ module deinterleaver (
   always_ff @(posedge clk_core) begin
     if (encode_free && head_write) begin
       encode_line <= head_line;
-      encode_offset <= head_offset[11:0];
-      encode_base <= head_base;
+      encode_offset <= head_offset;
       encode_data <= head_data;
       encode_count <= head_accepted + 15'(head_has_byte);
     end
@@ -387,7 +328,7 @@ module deinterleaver (
       inject_armed <= 1'b0;
   end
 
-  assign encode_word = encode_base + encode_offset;
+  assign encode_word = region_base[encode_line] + encode_offset;
   assign encode_codeword = {encode_check, encode_data} ^ (inject_armed ? inject_mask : 39'd0);
 
   // write buffer, reads win unless it is full
@@ -432,7 +373,7 @@ module deinterleaver (
 
   always_ff @(posedge clk_core) begin
     for (int line = 0; line < 16; line++) begin
-      if (!reset_n || line_clear[line])
+      if (!reset_n || line_start[line] || line_retire[line])
         written_count[line] <= '0;
       else if (commit && slot_line[0] == 4'(line))
         written_count[line] <= slot_count[0];
@@ -464,101 +405,40 @@ module deinterleaver (
   logic [15:0] started_now;
   logic [15:0] started_last;
   logic [15:0] candidates;
-  logic [15:0] pick_after;
-  logic [15:0] candidates_after;
-  logic [15:0] first_after;
-  logic [15:0] first_any;
+  logic [31:0] rotated;
+  logic [3:0]  candidate_offset;
+  logic [3:0]  pick_pointer;
   logic        pick_valid;
   logic [3:0]  pick_line;
-  logic [15:0] pick_select;
-  logic [15:0] next_select;
-  logic [3:0]  next_line;
   logic        start;
-  logic [14:0] started_base;
 
-  logic [15:0] advance_select;
-  logic [12:0] advance_from;
-  logic [1:0]  advance_lane;
-  logic [7:0]  advance_length;
-  logic [14:0] advance_wrap;
-  logic [14:0] picked_count;
-  logic [12:0] picked_word;
-  logic [7:0]  picked_length;
-  logic [4:0]  picked_check;
-  logic [7:0]  picked_block;
-  logic [7:0]  picked_depth;
-  logic [11:0] picked_base;
-  logic [12:0] picked_size;
-
-  assign started_now = start ? pick_select : 16'd0;
+  assign started_now = start ? 16'd1 << pick_line : 16'd0;
   assign candidates = readable & ~started_now & ~started_last;
-  assign candidates_after = candidates & pick_after;
+  assign rotated = {candidates, candidates} >> pick_pointer;
 
-  // first candidate after the last started line, else the first of all
   always_comb begin
-    for (int line = 0; line < 16; line++) begin
-      first_after[line] = candidates_after[line] && (line == 0 || !(|(candidates_after & ((16'd1 << line) - 16'd1))));
-      first_any[line] = candidates[line] && (line == 0 || !(|(candidates & ((16'd1 << line) - 16'd1))));
+    candidate_offset = 4'd0;
+    for (int position = 15; position >= 0; position--) begin
+      if (rotated[position])
+        candidate_offset = 4'(position);
     end
   end
-
-  assign next_select = |candidates_after ? first_after : first_any;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       started_last <= '0;
       pick_valid <= 1'b0;
-      pick_after <= '1;
+      pick_pointer <= '0;
     end else begin
       started_last <= started_now;
       pick_valid <= |candidates;
       if (start)
-        for (int line = 0; line < 16; line++)
-          pick_after[line] <= |(pick_select & ((16'd1 << line) - 16'd1));
+        pick_pointer <= pick_line + 4'd1;
     end
   end
 
-  always_comb begin
-    next_line = '0;
-    for (int line = 0; line < 16; line++)
-      next_line = next_line | 4'(line) & {4{next_select[line]}};
-  end
-
   always_ff @(posedge clk_core) begin
-    pick_line <= next_line;
-    pick_select <= next_select;
-  end
-
-  // one-hot select of the picked line
-  always_comb begin
-    picked_count = '0;
-    picked_word = '0;
-    picked_length = '0;
-    picked_check = '0;
-    picked_block = '0;
-    picked_depth = '0;
-    picked_base = '0;
-    picked_size = '0;
-    for (int line = 0; line < 16; line++) begin
-      picked_count = picked_count | base_count[line] & {15{pick_select[line]}};
-      picked_word = picked_word | base_word[line] & {13{pick_select[line]}};
-      picked_length = picked_length | cw_length_setting[line] & {8{pick_select[line]}};
-      picked_check = picked_check | cw_check_setting[line] & {5{pick_select[line]}};
-      picked_block = picked_block | il_block[line] & {8{pick_select[line]}};
-      picked_depth = picked_depth | il_depth[line] & {8{pick_select[line]}};
-      picked_base = picked_base | region_base[line] & {12{pick_select[line]}};
-      picked_size = picked_size | region_size[line] & {13{pick_select[line]}};
-    end
-  end
-
-  // the base word offset of a started line is stepped in the next cycle, before
-  // the line can be chosen again
-  always_ff @(posedge clk_core) begin
-    advance_select <= started_now;
-    advance_from <= picked_word;
-    advance_lane <= picked_count[1:0];
-    advance_length <= picked_length;
-    advance_wrap <= wrap_amount(picked_length[7:2], picked_size);
+    pick_line <= pick_pointer + candidate_offset;
   end
 
   // codeword read engine
@@ -567,16 +447,11 @@ module deinterleaver (
   logic [7:0]  engine_block;
   logic [7:0]  engine_depth;
   logic [11:0] engine_base;
-  logic [14:0] engine_block_wrap;
-  logic [14:0] engine_depth_wrap;
-  logic [7:0]  engine_final_index;
-  logic [7:0]  engine_final_column;
+  logic [12:0] engine_size;
   logic [7:0]  engine_index;
   logic [7:0]  engine_column;
   logic [7:0]  engine_covered;
   logic [14:0] engine_row_count;
-  logic [14:0] engine_position;
-  logic [14:0] next_position;
   logic [12:0] row_word;
   logic [1:0]  row_lane;
   logic [12:0] cursor_word;
@@ -590,19 +465,25 @@ module deinterleaver (
   logic [14:0] next_row_count;
   logic [12:0] next_cursor_word;
   logic [12:0] next_row_word;
+  logic [14:0] pick_base_count;
+  logic [12:0] pick_next_word;
   logic        access_free;
 
+  assign engine_last = engine_index == engine_length - 8'd1;
+  assign row_end = engine_column == engine_block - 8'd1;
   assign access_free = !access_valid || read_fire;
-  assign started_base = picked_count + {7'd0, picked_length};
   assign issue = engine_active && access_free && outstanding < 4'(OUT_DEPTH);
   assign start = pick_valid && (!engine_active || issue && engine_last);
 
   assign covered_sum = {1'b0, engine_covered} + {1'b0, engine_depth};
   assign covered_next = covered_sum >= {1'b0, engine_block} ? engine_block : covered_sum[7:0];
   assign next_row_count = engine_row_count + {7'd0, engine_block};
-  assign next_position = covered_sum >= {1'b0, engine_block} ? next_row_count : engine_position + {7'd0, engine_depth};
-  assign next_cursor_word = advance_word(cursor_word, cursor_lane, engine_depth, engine_depth_wrap);
-  assign next_row_word = advance_word(row_word, row_lane, engine_block, engine_block_wrap);
+  assign next_cursor_word = advance_word(cursor_word, cursor_lane, engine_depth, engine_size);
+  assign next_row_word = advance_word(row_word, row_lane, engine_block, engine_size);
+
+  assign pick_base_count = base_count[pick_line];
+  assign pick_next_word = advance_word(base_word[pick_line], pick_base_count[1:0], cw_length_setting[pick_line],
+                                       region_size[pick_line]);
 
   always_ff @(posedge clk_core) begin
     if (!reset_n)
@@ -616,36 +497,27 @@ module deinterleaver (
   always_ff @(posedge clk_core) begin
     if (start) begin
       engine_line <= pick_line;
-      engine_length <= picked_length;
-      engine_check <= picked_check;
-      engine_block <= picked_block;
-      engine_depth <= picked_depth;
-      engine_base <= picked_base;
-      engine_block_wrap <= wrap_amount(picked_block[7:2], picked_size);
-      engine_depth_wrap <= wrap_amount(picked_depth[7:2], picked_size);
-      engine_final_index <= picked_length - 8'd1;
-      engine_final_column <= picked_block - 8'd1;
-      engine_last <= picked_length == 8'd1;
-      row_end <= picked_block == 8'd1;
+      engine_length <= cw_length_setting[pick_line];
+      engine_check <= cw_check_setting[pick_line];
+      engine_block <= il_block[pick_line];
+      engine_depth <= il_depth[pick_line];
+      engine_base <= region_base[pick_line];
+      engine_size <= region_size[pick_line];
       engine_index <= '0;
       engine_column <= '0;
       engine_covered <= '0;
-      engine_row_count <= picked_count;
-      engine_position <= picked_count;
-      engine_protect <= picked_count[14:2];
-      row_word <= picked_word;
-      row_lane <= picked_count[1:0];
-      cursor_word <= picked_word;
-      cursor_lane <= picked_count[1:0];
+      engine_row_count <= pick_base_count;
+      engine_protect <= pick_base_count[14:2];
+      row_word <= base_word[pick_line];
+      row_lane <= pick_base_count[1:0];
+      cursor_word <= base_word[pick_line];
+      cursor_lane <= pick_base_count[1:0];
     end else if (issue) begin
       engine_index <= engine_index + 8'd1;
-      engine_last <= engine_index + 8'd1 == engine_final_index;
       if (row_end) begin
         engine_column <= '0;
-        row_end <= engine_final_column == 8'd0;
         engine_covered <= '0;
         engine_row_count <= next_row_count;
-        engine_position <= next_row_count;
         engine_protect <= next_row_count[14:2];
         row_word <= next_row_word;
         row_lane <= row_lane + engine_block[1:0];
@@ -653,10 +525,8 @@ module deinterleaver (
         cursor_lane <= row_lane + engine_block[1:0];
       end else begin
         engine_column <= engine_column + 8'd1;
-        row_end <= engine_column + 8'd1 == engine_final_column;
         engine_covered <= covered_next;
-        engine_position <= next_position;
-        engine_protect <= next_position[14:2];
+        engine_protect <= engine_row_count[14:2] + (({11'd0, engine_row_count[1:0]} + {5'd0, covered_next}) >> 2);
         cursor_word <= next_cursor_word;
         cursor_lane <= cursor_lane + engine_depth[1:0];
       end
@@ -665,14 +535,12 @@ module deinterleaver (
 
   always_ff @(posedge clk_core) begin
     for (int line = 0; line < 16; line++) begin
-      if (!reset_n || line_clear[line]) begin
+      if (!reset_n || line_start[line] || line_retire[line]) begin
         base_count[line] <= '0;
         base_word[line] <= '0;
-      end else begin
-        if (start && pick_select[line])
-          base_count[line] <= started_base;
-        if (advance_select[line])
-          base_word[line] <= advance_word(advance_from, advance_lane, advance_length, advance_wrap);
+      end else if (start && pick_line == 4'(line)) begin
+        base_count[line] <= pick_base_count + {7'd0, cw_length_setting[line]};
+        base_word[line] <= pick_next_word;
       end
     end
   end

@@ -7,14 +7,14 @@ module reslicer (
   output logic [63:0] reverse_word
 );
 
-  // range ends per size for X = 1 mod 4 (coset 0) or 3 mod 4 (coset 1), as {top, bottom, top + 4,
-  // bottom - 4} in constellation units and {top, bottom} as levels, X = 4 level + 1 + 2 coset
-  function automatic logic [49:0] range_entry(input int coset, input int top, input int bottom);
-    return {9'(top), 9'(bottom), 9'(top + 4), 9'(bottom - 4), 7'((top - 1 - 2 * coset) >>> 2), 7'((bottom - 1 - 2 * coset) >>> 2)};
+  // range ends per size for X = 1 mod 4 (coset 0) or 3 mod 4 (coset 1), as
+  // {top, bottom} in constellation units and {top, bottom} as levels, X = 4 level + 1 + 2 coset
+  function automatic logic [31:0] range_entry(input int coset, input int top, input int bottom);
+    return {9'(top), 9'(bottom), 7'((top - 1 - 2 * coset) >>> 2), 7'((bottom - 1 - 2 * coset) >>> 2)};
   endfunction
 
-  function automatic logic [15:0][49:0] inner_table(input int coset);
-    logic [15:0][49:0] table_bits;
+  function automatic logic [15:0][31:0] inner_table(input int coset);
+    logic [15:0][31:0] table_bits;
     for (int b = 0; b < 16; b++) begin
       int half;
       half = 1 << (b / 2);
@@ -27,8 +27,8 @@ module reslicer (
   endfunction
 
   // the outer range on the side of zero given by negative; sizes 3 and 5 have one value a coset
-  function automatic logic [15:0][49:0] outer_table(input int coset, input int negative);
-    logic [15:0][49:0] table_bits;
+  function automatic logic [15:0][31:0] outer_table(input int coset, input int negative);
+    logic [15:0][31:0] table_bits;
     for (int b = 0; b < 16; b++) begin
       int half;
       half = 1 << (b / 2);
@@ -44,40 +44,25 @@ module reslicer (
     return table_bits;
   endfunction
 
-  localparam logic [15:0][49:0] INNER_EVEN = inner_table(0);
-  localparam logic [15:0][49:0] INNER_ODD = inner_table(1);
-  localparam logic [15:0][49:0] OUTER_EVEN_ABOVE = outer_table(0, 0);
-  localparam logic [15:0][49:0] OUTER_EVEN_BELOW = outer_table(0, 1);
-  localparam logic [15:0][49:0] OUTER_ODD_ABOVE = outer_table(1, 0);
-  localparam logic [15:0][49:0] OUTER_ODD_BELOW = outer_table(1, 1);
+  localparam logic [15:0][31:0] INNER_EVEN = inner_table(0);
+  localparam logic [15:0][31:0] INNER_ODD = inner_table(1);
+  localparam logic [15:0][31:0] OUTER_EVEN_ABOVE = outer_table(0, 0);
+  localparam logic [15:0][31:0] OUTER_EVEN_BELOW = outer_table(0, 1);
+  localparam logic [15:0][31:0] OUTER_ODD_ABOVE = outer_table(1, 0);
+  localparam logic [15:0][31:0] OUTER_ODD_BELOW = outer_table(1, 1);
 
   // nearest value of one 1D coset in a range, as {level, floor(distance / 4)}
-  // The ends are compared in constellation units, where every end is a whole
-  // number, and only the low bits of each distance are formed. This keeps the
-  // carry chains at nine bits, parallel to each other.
-  function automatic logic [11:0] slice(input logic signed [13:0] received, input logic coset, input logic [49:0] ends);
-    logic signed [8:0]  unit;
-    logic               fraction_zero;
-    logic               above;
-    logic               above_far;
-    logic               under;
-    logic               under_far;
-    logic [6:0]         above_distance;
-    logic [6:0]         under_distance;
+  function automatic logic [11:0] slice(input logic signed [13:0] received, input logic coset, input logic [31:0] ends);
+    logic signed [15:0] above;
+    logic signed [15:0] under;
     logic [6:0]         offset;
     logic [6:0]         magnitude;
     logic               tie;
     logic [6:0]         level;
     logic [6:0]         distance;
 
-    unit = received[13:5];
-    fraction_zero = received[4:0] == 5'd0;
-    above = unit >= signed'(ends[49:41]);
-    above_far = unit >= signed'(ends[31:23]);
-    under = unit < signed'(ends[40:32]) || (unit == signed'(ends[40:32]) && fraction_zero);
-    under_far = unit < signed'(ends[22:14]) || (unit == signed'(ends[22:14]) && fraction_zero);
-    above_distance = {received[6:5] - ends[42:41], received[4:0]};
-    under_distance = {ends[33:32], 5'd0} - received[6:0];
+    above = 16'(received) - 16'(signed'(ends[31:23])) * 16'sd32;
+    under = 16'(signed'(ends[22:14])) * 16'sd32 - 16'(received);
     offset = 7'(received) - (coset ? 7'd96 : 7'd32);
     magnitude = offset[6] ? 7'd0 - offset : offset;
 
@@ -88,13 +73,13 @@ module reslicer (
     else
       level = 7'(received >>> 7) + 7'((received[6:5] == 2'd3 && !tie) ? 1 : 0);
 
-    if (above) begin
+    if (above >= 16'sd0) begin
       level = ends[13:7];
-      distance = above_far ? 7'd127 : above_distance;
+      distance = above > 16'sd127 ? 7'd127 : 7'(above);
     end
-    else if (under) begin
+    else if (under >= 16'sd0) begin
       level = ends[6:0];
-      distance = under_far ? 7'd127 : under_distance;
+      distance = under > 16'sd127 ? 7'd127 : 7'(under);
     end
     else begin
       distance = magnitude;
@@ -114,8 +99,7 @@ module reslicer (
 
   // held: every coordinate sliced in both 1D cosets and both ranges of its axis
   logic [6:0]  held_level [4][2][2];
-  logic [9:0]  held_metric [4][2][2];
-  logic        held_outer_less [4][2];
+  logic [4:0]  held_quarter [4][2][2];
   logic [7:0]  held_sizes;
   logic [1:0]  held_decision;
   logic        held_u0;
@@ -137,19 +121,12 @@ module reslicer (
     assign outer[1] = slice(received, 1'b1, received[13] ? OUTER_ODD_BELOW[size] : OUTER_ODD_ABOVE[size]);
 
     // an empty outer range gets the saturated metric, so it never wins
-    for (genvar a = 0; a < 2; a++) begin : g_coset
-      logic [4:0] inner_quarter;
-      logic [4:0] outer_quarter;
-
-      assign inner_quarter = inner[a][4:0];
-      assign outer_quarter = outer_empty ? 5'd31 : outer[a][4:0];
-
-      always_ff @(posedge clk_trellis) begin
+    always_ff @(posedge clk_trellis) begin
+      for (int a = 0; a < 2; a++) begin
         held_level[c][a][0] <= inner[a][11:5];
+        held_quarter[c][a][0] <= inner[a][4:0];
         held_level[c][a][1] <= outer[a][11:5];
-        held_metric[c][a][0] <= SQUARES[inner_quarter];
-        held_metric[c][a][1] <= SQUARES[outer_quarter];
-        held_outer_less[c][a] <= outer_quarter < inner_quarter;
+        held_quarter[c][a][1] <= outer_empty ? 5'd31 : outer[a][4:0];
       end
     end
   end
@@ -167,62 +144,59 @@ module reslicer (
   logic        slice_outer [2][4][2];
   logic [7:0]  slice_sizes;
   logic [1:0]  slice_decision;
+  logic        slice_u0;
   logic [6:0]  slice_tags;
 
   for (genvar t = 0; t < 2; t++) begin : g_tone
     logic [3:0] size;
     logic       size_three;
     logic       size_zero;
+    logic [9:0] metric [2][2][2];
 
     assign size = held_sizes[4 * t +: 4];
     assign size_three = size == 4'd3;
     assign size_zero = size == 4'd0;
 
-    // the first term keeps X in the inner range and wins a tie
-    // Each compare takes the difference of its two sums in one carry chain.
+    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+      for (genvar a = 0; a < 2; a++) begin : g_coset
+        for (genvar range = 0; range < 2; range++) begin : g_range
+          assign metric[axis][a][range] = SQUARES[held_quarter[2 * t + axis][a][range]];
+        end
+      end
+    end
+
+    // the sums are formed before any compare; the first term keeps X in the inner range and wins a tie
     for (genvar c = 0; c < 4; c++) begin : g_coset
-      logic [9:0]  x_inner;
-      logic [9:0]  x_outer_metric;
-      logic [9:0]  y_inner;
-      logic [9:0]  y_outer_metric;
       logic        x_outer_less;
       logic        y_outer_less;
       logic [10:0] both_inner;
       logic [10:0] y_outer;
       logic [10:0] x_outer;
       logic [10:0] both_outer;
-      logic [11:0] cross_difference;
-      logic [11:0] both_difference;
       logic        take_second;
       logic        x_outer_taken;
       logic        y_outer_taken;
       logic [10:0] best;
 
-      assign x_inner = held_metric[2 * t][c / 2][0];
-      assign x_outer_metric = held_metric[2 * t][c / 2][1];
-      assign y_inner = held_metric[2 * t + 1][c % 2][0];
-      assign y_outer_metric = held_metric[2 * t + 1][c % 2][1];
-      assign x_outer_less = held_outer_less[2 * t][c / 2];
-      assign y_outer_less = held_outer_less[2 * t + 1][c % 2];
-      assign both_inner = {1'b0, x_inner} + {1'b0, y_inner};
-      assign y_outer = {1'b0, x_inner} + {1'b0, y_outer_metric};
-      assign x_outer = {1'b0, x_outer_metric} + {1'b0, y_inner};
-      assign both_outer = {1'b0, x_outer_metric} + {1'b0, y_outer_metric};
+      assign x_outer_less = held_quarter[2 * t][c / 2][1] < held_quarter[2 * t][c / 2][0];
+      assign y_outer_less = held_quarter[2 * t + 1][c % 2][1] < held_quarter[2 * t + 1][c % 2][0];
+      assign both_inner = {1'b0, metric[0][c / 2][0]} + {1'b0, metric[1][c % 2][0]};
+      assign y_outer = {1'b0, metric[0][c / 2][0]} + {1'b0, metric[1][c % 2][1]};
+      assign x_outer = {1'b0, metric[0][c / 2][1]} + {1'b0, metric[1][c % 2][0]};
+      assign both_outer = {1'b0, metric[0][c / 2][1]} + {1'b0, metric[1][c % 2][1]};
 
-      // negative when x_outer < y_outer, and when both_outer < both_inner
-      assign cross_difference = 12'(x_outer_metric) + 12'(y_inner) - 12'(x_inner) - 12'(y_outer_metric);
-      assign both_difference = 12'(x_outer_metric) + 12'(y_outer_metric) - 12'(x_inner) - 12'(y_inner);
-
-      // size 3 takes both ranges alike, and otherwise the outer X wins only where it is the smaller X
+      // size 3 takes both ranges alike
       always_comb begin
         if (size_three)
-          take_second = both_difference[11];
+          take_second = both_outer < both_inner;
+        else if (x_outer_less)
+          take_second = y_outer_less ? x_outer < y_outer : x_outer < both_inner;
         else
-          take_second = x_outer_less && (!y_outer_less || cross_difference[11]);
+          take_second = y_outer_less ? both_inner < y_outer : 1'b0;
         if (size_three)
           best = take_second ? both_outer : both_inner;
         else if (take_second)
-          best = x_outer;
+          best = x_outer_less ? x_outer : both_inner;
         else
           best = y_outer_less ? y_outer : both_inner;
       end
@@ -240,14 +214,10 @@ module reslicer (
     end
   end
 
-  // the even coset pair of the decided subset, known from the decision a stage early
-  logic [1:0]  slice_even_coset [2];
-
   always_ff @(posedge clk_trellis) begin
     slice_sizes <= held_sizes;
     slice_decision <= held_decision;
-    slice_even_coset[0] <= {held_decision[0], 1'b0};
-    slice_even_coset[1] <= {held_u0 ^ held_decision[0] ^ held_decision[1], held_decision[1]};
+    slice_u0 <= held_u0;
     slice_tags <= held_tags;
   end
 
@@ -260,27 +230,36 @@ module reslicer (
   logic [1:0]  chosen_decision;
   logic [6:0]  chosen_tags;
 
+  logic        u1;
+  logic        u2;
+  logic        w1_base;
   logic [1:0]  even_coset [2];
   logic [1:0]  odd_coset [2];
-  logic [12:0] metric_difference;
+  logic [11:0] metric_even;
+  logic [11:0] metric_odd;
   logic        u3;
+  logic [1:0]  coset [2];
 
-  // the odd pair of each subset is the even pair with both coset bits inverted
-  assign even_coset[0] = slice_even_coset[0];
-  assign even_coset[1] = slice_even_coset[1];
-  assign odd_coset[0] = ~slice_even_coset[0];
-  assign odd_coset[1] = ~slice_even_coset[1];
-  assign metric_difference = 13'(slice_metric[0][odd_coset[0]]) + 13'(slice_metric[1][odd_coset[1]])
-                           - 13'(slice_metric[0][even_coset[0]]) - 13'(slice_metric[1][even_coset[1]]);
-  assign u3 = metric_difference[12];
+  assign u1 = slice_decision[0];
+  assign u2 = slice_decision[1];
+  assign w1_base = slice_u0 ^ u1 ^ u2;
+  assign even_coset[0] = {u1, 1'b0};
+  assign even_coset[1] = {w1_base, u2};
+  assign odd_coset[0] = {~u1, 1'b1};
+  assign odd_coset[1] = {~w1_base, ~u2};
+  assign metric_even = 12'(slice_metric[0][even_coset[0]]) + 12'(slice_metric[1][even_coset[1]]);
+  assign metric_odd = 12'(slice_metric[0][odd_coset[0]]) + 12'(slice_metric[1][odd_coset[1]]);
+  assign u3 = metric_odd < metric_even;
+  assign coset[0] = u3 ? odd_coset[0] : even_coset[0];
+  assign coset[1] = u3 ? odd_coset[1] : even_coset[1];
 
   always_ff @(posedge clk_trellis) begin
     for (int t = 0; t < 2; t++) begin
       for (int axis = 0; axis < 2; axis++) begin
-        chosen_level[t][axis] <= u3 ? slice_level[t][odd_coset[t]][axis] : slice_level[t][even_coset[t]][axis];
-        chosen_outer[t][axis] <= u3 ? slice_outer[t][odd_coset[t]][axis] : slice_outer[t][even_coset[t]][axis];
+        chosen_level[t][axis] <= slice_level[t][coset[t]][axis];
+        chosen_outer[t][axis] <= slice_outer[t][coset[t]][axis];
       end
-      chosen_coset[t] <= u3 ? odd_coset[t] : even_coset[t];
+      chosen_coset[t] <= coset[t];
     end
     chosen_u3 <= u3;
     chosen_sizes <= slice_sizes;

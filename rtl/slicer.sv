@@ -142,48 +142,6 @@ module slicer (
         end
     end
 
-    // a + b < c + d for metrics up to 961, as one carry-save sum and a
-    // parallel-prefix sign, so the compares don't wait for the adds
-    function automatic logic sum_below(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c, input logic [9:0] d);
-        logic [11:0] first_sum;
-        logic [11:0] first_carry;
-        logic [11:0] second_c;
-        logic [11:0] second_sum;
-        logic [11:0] second_carry;
-        logic [11:0] carry_generate;
-        logic [11:0] carry_propagate;
-        first_sum = {2'd0, a} ^ {2'd0, b} ^ ~{2'd0, c};
-        first_carry = {({1'b0, a} & {1'b0, b}) | ({1'b0, a} & ~{1'b0, c}) | ({1'b0, b} & ~{1'b0, c}), 1'b1};
-        second_c = ~{2'd0, d};
-        second_sum = first_sum ^ first_carry ^ second_c;
-        second_carry = {(first_sum[10:0] & first_carry[10:0]) | (first_sum[10:0] & second_c[10:0]) | (first_carry[10:0] & second_c[10:0]), 1'b1};
-        carry_generate = second_sum & second_carry;
-        carry_propagate = second_sum ^ second_carry;
-        for (int span = 1; span < 12; span = span * 2) begin
-            for (int bit_index = 11; bit_index >= span; bit_index--) begin
-                carry_generate[bit_index] = carry_generate[bit_index] | (carry_propagate[bit_index] & carry_generate[bit_index - span]);
-                carry_propagate[bit_index] = carry_propagate[bit_index] & carry_propagate[bit_index - span];
-            end
-        end
-        return second_sum[11] ^ second_carry[11] ^ carry_generate[10];
-    endfunction
-
-    // a + b with a parallel-prefix carry, written out so that synthesis does
-    // not share one adder behind the compares
-    function automatic logic [10:0] metric_sum(input logic [9:0] a, input logic [9:0] b);
-        logic [10:0] carry_generate;
-        logic [10:0] carry_propagate;
-        carry_generate = {1'b0, a & b};
-        carry_propagate = {1'b0, a ^ b};
-        for (int span = 1; span < 11; span = span * 2) begin
-            for (int bit_index = 10; bit_index >= span; bit_index--) begin
-                carry_generate[bit_index] = carry_generate[bit_index] | (carry_propagate[bit_index] & carry_generate[bit_index - span]);
-                carry_propagate[bit_index] = carry_propagate[bit_index] & carry_propagate[bit_index - span];
-            end
-        end
-        return {1'b0, a ^ b} ^ {carry_generate[9:0], 1'b0};
-    endfunction
-
     for (genvar c = 0; c < 4; c++) begin : coset
         logic [10:0] both_inner;
         logic [10:0] y_outer;
@@ -192,23 +150,19 @@ module slicer (
         logic        y_below_inner;
         logic        x_below_inner;
         logic        x_below_y;
-        logic        outer_below_inner;
         logic [10:0] cross_best;
 
-        assign both_inner = metric_sum(inner_metric[0][c / 2], inner_metric[1][c % 2]);
-        assign y_outer = metric_sum(inner_metric[0][c / 2], outer_metric[1][c % 2]);
-        assign x_outer = metric_sum(outer_metric[0][c / 2], inner_metric[1][c % 2]);
-        assign both_outer = metric_sum(outer_metric[0][c / 2], outer_metric[1][c % 2]);
-
-        // squares keep the order of their roots, so one axis's metrics are compared by root
-        assign y_below_inner = outer_root[1][c % 2] < inner_root[1][c % 2];
-        assign x_below_inner = outer_root[0][c / 2] < inner_root[0][c / 2];
-        assign x_below_y = sum_below(outer_metric[0][c / 2], inner_metric[1][c % 2], inner_metric[0][c / 2], outer_metric[1][c % 2]);
-        assign outer_below_inner = sum_below(outer_metric[0][c / 2], outer_metric[1][c % 2], inner_metric[0][c / 2], inner_metric[1][c % 2]);
+        assign both_inner = {1'b0, inner_metric[0][c / 2]} + {1'b0, inner_metric[1][c % 2]};
+        assign y_outer = {1'b0, inner_metric[0][c / 2]} + {1'b0, outer_metric[1][c % 2]};
+        assign x_outer = {1'b0, outer_metric[0][c / 2]} + {1'b0, inner_metric[1][c % 2]};
+        assign both_outer = {1'b0, outer_metric[0][c / 2]} + {1'b0, outer_metric[1][c % 2]};
 
         // size 3 pairs the inner square with the corners, so both axes take the same range
+        assign y_below_inner = y_outer < both_inner;
+        assign x_below_inner = x_outer < both_inner;
+        assign x_below_y = x_outer < y_outer;
         assign cross_best = (x_below_inner && x_below_y) ? x_outer : y_below_inner ? y_outer : both_inner;
-        assign metrics[11 * c +: 11] = size_zero ? 11'd0 : size_three ? (outer_below_inner ? both_outer : both_inner) : cross_best;
+        assign metrics[11 * c +: 11] = size_zero ? 11'd0 : size_three ? ((both_outer < both_inner) ? both_outer : both_inner) : cross_best;
     end
 
     always_ff @(posedge clk) begin

@@ -45,7 +45,6 @@ module trellis_front (
     logic [43:0] first_metrics;
     logic [43:0] second_metrics;
     logic [95:0] branch_metrics;
-    logic [95:0] compare_metrics;
 
     tone_in input_stage (
         .clk_core(clk_core),
@@ -120,8 +119,7 @@ module trellis_front (
         .flush(tags[3][7]),
         .first_tone(first_metrics),
         .second_tone(second_metrics),
-        .branch_metrics(branch_metrics),
-        .compare_metrics(compare_metrics)
+        .branch_metrics(branch_metrics)
     );
 
     acs trellis_acs (
@@ -129,7 +127,6 @@ module trellis_front (
         .reset_n(reset_n),
         .first(tags[4][7] || tags[4][4]),
         .branch_metrics(branch_metrics),
-        .compare_metrics(compare_metrics),
         .step_decisions(step_decisions),
         .step_best_state(step_best_state)
     );
