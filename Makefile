@@ -30,7 +30,7 @@ include tools/tools.mk
 content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 run_logged = $(1) > $(2) 2>&1 || (tail -n 40 $(2); exit 1)
 
-.PHONY: all synth floorplan place cts route final gds views ci-flow equivalence early floorplan-check cases unit-area paths signoff signoff-layout picture FORCE
+.PHONY: all synth floorplan place cts route final gds views ci-flow equivalence early floorplan-check cases unit-area paths classes signoff signoff-layout picture FORCE
 all: final views gds picture
 
 # synthesis
@@ -166,6 +166,11 @@ PATHS_SPEF = $(FINAL).slow.spef
 paths:
 	$(call run_logged,ODB=$(PATHS_ODB) SPEF=$(PATHS_SPEF) REPORT=$(BUILD)/paths.txt $(LAYOUT) scripts/timing_paths.tcl,$(BUILD)/paths.log)
 	python3 scripts/path_classes.py $(BUILD)/paths.txt
+
+# worst clk_core setup slack of each path class of the routed layout at SS
+classes:
+	$(call run_logged,ODB=$(PATHS_ODB) SPEF=$(PATHS_SPEF) $(LAYOUT) scripts/slack_classes.tcl,$(BUILD)/classes.log)
+	grep '^CLASS ' $(BUILD)/classes.log
 
 # The own checks run after the sign-off command even when it fails, and the
 # target fails if either did.
