@@ -4,7 +4,7 @@ module bit_table (
     input  logic        reset_now_n,
     input  logic        lookup,
     input  logic [7:0]  lookup_address,
-    input  logic [63:0] lookup_entry,
+    input  logic [5:0]  lookup_entry,
     output logic [7:0]  sizes,
     output logic        table_busy,
     input  logic        bt_request,
@@ -99,18 +99,6 @@ module bit_table (
         end
     end
 
-    // entry select
-    // lookup_entry is one-hot, so the read word's entries are picked by an
-    // and-or tree, which keeps the read short ahead of the trellis clock-gate enable
-    logic [7:0] picked;
-
-    always_comb begin
-        picked = '0;
-        for (int entry = 0; entry < 64; entry++) begin
-            picked = picked | ({read_data[1][4 * entry +: 4], read_data[0][4 * entry +: 4]} & {8{lookup_entry[entry]}});
-        end
-    end
-
-    assign sizes = looked_up ? picked : size_hold;
+    assign sizes = looked_up ? {read_data[1][4 * lookup_entry +: 4], read_data[0][4 * lookup_entry +: 4]} : size_hold;
 
 endmodule

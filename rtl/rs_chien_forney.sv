@@ -68,7 +68,6 @@ module rs_chien_forney (
   logic [7:0] numerator_step;
   logic [7:0] position;
   logic [7:0] end_position;
-  logic       scan_final;
   logic [1:0] scan_stack;
 
   logic [7:0] lambda_next [9];
@@ -115,8 +114,7 @@ module rs_chien_forney (
     end
   end
 
-  // position == end_position, registered a cycle ahead to keep the compare off the key-equation load
-  assign scan_last = scanning && scan_final;
+  assign scan_last = scanning && position == end_position;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -140,14 +138,12 @@ module rs_chien_forney (
       numerator_step <= NUMERATOR_STEPS[8*start_capacity +: 8];
       position <= 8'd0;
       end_position <= start_length - 8'd1;
-      scan_final <= start_length == 8'd1;
       scan_stack <= start_stack;
     end else if (scanning) begin
       lambda_term <= lambda_next;
       auxiliary_term <= auxiliary_next;
       numerator <= numerator_next;
       position <= position + 8'd1;
-      scan_final <= position + 8'd1 == end_position;
     end
   end
 
@@ -275,17 +271,13 @@ module rs_chien_forney (
   logic [3:0] stack_degree [STACKS];
   logic       stack_overflow [STACKS];
 
+  logic [7:0] top_position;
   logic [7:0] top_value;
   logic       top_match;
-  logic       stack_match [STACKS];
 
-  // each stack's top is compared before the stack is selected
-  for (genvar s = 0; s < STACKS; s++) begin : g_match
-    assign stack_match[s] = entry_count[s] != 4'd0 && entry_position[s][0] == correct_position;
-  end
-
+  assign top_position = entry_position[correct_stack][0];
   assign top_value = entry_value[correct_stack][0];
-  assign top_match = stack_match[correct_stack];
+  assign top_match = entry_count[correct_stack] != 4'd0 && top_position == correct_position;
   assign corrected_byte = raw_byte ^ ((correct_apply && top_match) ? top_value : 8'd0);
 
   for (genvar s = 0; s < STACKS; s++) begin : g_stack
@@ -293,7 +285,7 @@ module rs_chien_forney (
     logic pop;
 
     assign push = error_valid && error_root && error_stack == 2'(s);
-    assign pop = correct_enable && stack_match[s] && correct_stack == 2'(s);
+    assign pop = correct_enable && top_match && correct_stack == 2'(s);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin

@@ -296,8 +296,8 @@ module rs_decoder #(
   logic [1:0]     d_stack;
   logic [7:0]     d_index;
   logic [7:0]     d_end;
-  logic           d_final;
   logic [7:0]     d_top;
+  logic [9:0]     d_base;
   logic [7:0]     d_length;
   logic [9:0]     d_address;
   logic           d_uncorrectable;
@@ -309,8 +309,9 @@ module rs_decoder #(
   assign start_info = stack_info[next_output_stack];
   assign start_uncorrectable = start_info.bad || stack_failed[next_output_stack];
   assign d_issue = d_running && (out_count + {2'b00, read_valid}) < 3'(OUT_DEPTH);
-  assign d_last_issue = d_issue && d_final;
+  assign d_last_issue = d_issue && d_index == d_end;
   assign d_start = stack_ready[next_output_stack] && (!d_running || d_last_issue);
+  assign d_address = d_base + {2'b00, d_index};
   assign read_address = d_address[9:3];
 
   always_ff @(posedge clk_core) begin
@@ -331,23 +332,18 @@ module rs_decoder #(
     end
   end
 
-  // the buffer address and the last-byte flag are counted beside the index,
-  // so no adder or compare stands between the index and the buffer
   always_ff @(posedge clk_core) begin
     if (d_start) begin
       d_stack <= next_output_stack;
       d_index <= 8'd0;
       d_end <= start_info.length - {3'd0, start_info.check} - 8'd1;
-      d_final <= start_info.length - {3'd0, start_info.check} == 8'd1;
       d_top <= start_info.length - 8'd1;
-      d_address <= start_info.base;
+      d_base <= start_info.base;
       d_length <= start_info.length;
       d_uncorrectable <= start_uncorrectable;
       d_line <= start_info.line;
     end else if (d_issue) begin
       d_index <= d_index + 8'd1;
-      d_final <= d_index + 8'd1 == d_end;
-      d_address <= d_address + 10'd1;
     end
   end
 

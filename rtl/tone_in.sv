@@ -18,7 +18,7 @@ module tone_in (
     input  logic [7:0]  sizes,
     output logic        lookup,
     output logic [7:0]  lookup_address,
-    output logic [63:0] lookup_entry,
+    output logic [5:0]  lookup_entry,
     output logic        advance,
     output logic        closing,
     output logic [63:0] entry_point,
@@ -48,7 +48,6 @@ module tone_in (
     logic [3:0]  slice_line;
     logic [9:0]  slice_pair;
     logic        slice_last;
-    logic [63:0] slice_entry;
     logic        stale;
     logic        in_progress;
     logic        symbol_enabled;
@@ -90,7 +89,6 @@ module tone_in (
             slice_line <= '0;
             slice_pair <= '0;
             slice_last <= 1'b0;
-            slice_entry <= 64'd1;
         end else begin
             slice_valid <= slice_valid_next;
             if (tone_ready) begin
@@ -98,7 +96,6 @@ module tone_in (
                 slice_line <= tone_line;
                 slice_pair <= tone_pair;
                 slice_last <= tone_last;
-                slice_entry <= 64'd1 << tone_pair[5:0];
             end
         end
     end
@@ -168,7 +165,7 @@ module tone_in (
     assign relookup = running && stale && !held && !table_busy;
     assign lookup = accept || relookup;
     assign lookup_address = relookup ? {slice_line, slice_pair[9:6]} : {tone_line, tone_pair[9:6]};
-    assign lookup_entry = slice_entry;
+    assign lookup_entry = slice_pair[5:0];
 
     always_ff @(posedge clk_core) begin
         if (!reset_n) begin

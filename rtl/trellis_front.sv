@@ -34,7 +34,7 @@ module trellis_front (
 
     logic        lookup;
     logic [7:0]  lookup_address;
-    logic [63:0] lookup_entry;
+    logic [5:0]  lookup_entry;
     logic [7:0]  sizes;
     logic        table_busy;
     logic        front_busy;
