@@ -43,7 +43,10 @@ read_rtl -top duxbury_fec {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 file mkdir $reports
-synthesize -stages $stages
+# effort high only where the layout came out smaller with it: the 1.0 GHz
+# grade (-80 um2 routed), not the 800 MHz grade (+1 um2 routed)
+set effort [dict get {800 medium 1g high} $::env(GRADE)]
+synthesize -effort $effort -stages $stages
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_checks -path_count 20 > $reports/synth_paths.txt
