@@ -1,6 +1,105 @@
 Release runs
 ============
 
+Release 1.3 (runs 32 and 33)
+----------------------------
+
+Runs 32 and 33 are the release runs of release 1.3, the 800 MHz grade and
+the 1.0 GHz grade. Two fresh clones of commit 2b75d90 at the project's place
+beside the locked limits, each with build/ an empty folder, ran ``make
+signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS="--release --record"`` and the same
+with ``GRADE=1g``, side by side, eight layout threads each: synthesis, every
+layout stage, the hand-off views and the GDS, then the sign-off command,
+then the project's own checks. The sign-off command refused the two flags
+together (``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``) and ran nothing; the own checks passed::
+
+    CHECK scan_shift PASS 16 chains of 593 to 594 flops, 3 lockup latches, at least 64 bits checked on each
+    CHECK reset_x_rtl PASS 0 of 10414 samples unknown, 0 apb reads not ended
+    CHECK reset_x_synth PASS 0 of 10414 samples unknown, 0 apb reads not ended
+
+and, run 32 then run 33::
+
+    CHECK clocks_ss PASS clk_core insertion 309.6 ps, skew 40.5 ps, no offset sinks, clk_vec 293.3 to 298.6 ps
+    CHECK clocks_ff PASS clk_core insertion 180.4 ps, skew 24.4 ps, no offset sinks, clk_vec 172.6 to 180.0 ps
+    CHECK cell_shares PASS hold buffers 1.92% of cell area (1964), slvt 0.00% of cells, utilization 57.9%
+
+    CHECK clocks_ss PASS clk_core insertion 290.8 ps, skew 34.8 ps, no offset sinks, clk_vec 298.9 to 304.5 ps
+    CHECK clocks_ff PASS clk_core insertion 172.0 ps, skew 22.4 ps, no offset sinks, clk_vec 178.4 to 183.5 ps
+    CHECK cell_shares PASS hold buffers 1.90% of cell area (1964), slvt 5.34% of cells, utilization 57.9%
+
+The scan and reset lines were the same in both runs. In each clone
+``signoff run CONFIG -j 6 --record`` then ran on the built databases (48 and
+49 minutes side by side) and wrote the figures of runs/signoff.csv.
+
+Run 32, ``duxbury_fec``::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  crossings    9 of 9 items passed, 180 s
+    PASS  bench        19 of 19 items passed, 851 s
+    PASS  coverage     3 of 3 items passed, 971 s
+    PASS  slack        42 of 42 items passed, 986 s
+    PASS  power        6 of 6 items passed, 1342 s
+    PASS  ir           2 of 2 items passed, 1894 s
+    PASS  rtl          7 of 7 items passed, 2263 s
+    PASS  gatesim      24 of 24 items passed, 2270 s
+    PASS  drc          3 of 3 items passed, 2785 s
+    PASS  mutants      2 of 2 items passed, 2869 s
+    figures: ... synth_cells=52700 ... cell_area_um2=8851.8 ... power_mw=59.143 ... setup_slack_ns=0.057658 hold_slack_ns=0.008464 timed_endpoints=40488 ...
+    SIGNOFF PASS duxbury_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 33, ``duxbury_fec_1g``::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  crossings    9 of 9 items passed, 203 s
+    PASS  slack        42 of 42 items passed, 1108 s
+    PASS  bench        19 of 19 items passed, 1174 s
+    PASS  power        6 of 6 items passed, 1431 s
+    PASS  coverage     3 of 3 items passed, 1463 s
+    PASS  ir           2 of 2 items passed, 1771 s
+    PASS  rtl          7 of 7 items passed, 2070 s
+    PASS  gatesim      24 of 24 items passed, 2407 s
+    PASS  drc          3 of 3 items passed, 2833 s
+    PASS  mutants      2 of 2 items passed, 2964 s
+    figures: ... synth_cells=54156 ... cell_area_um2=8866 ... power_mw=71.44 ... setup_slack_ns=0.04207 hold_slack_ns=0.008033 ...
+    SIGNOFF PASS duxbury_fec_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other checks passed as well in both runs. The rtl check's comparison of
+the RTL with the final netlist rests on 20,000 random cycles for 15 of its
+30,528 compare points in run 32 and 75 in run 33 (the deinterleaver's
+out_bad flags and slot word bits among them), which the check allows where a
+proof does not end.
+
+``signoff run CONFIG --release -j 7 --out build/signoff/release`` then ran
+on each database in its own clone, with the renewed runs/signoff.csv beside
+it:
+
+Run 32, ``duxbury_fec``::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  crossings    9 of 9 items passed, 145 s
+    PASS  bench        19 of 19 items passed, 475 s
+    PASS  slack        42 of 42 items passed, 753 s
+    PASS  drc          3 of 3 items passed, 2512 s
+    PASS  mutants      2 of 2 items passed, 2605 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS duxbury_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 33, ``duxbury_fec_1g``::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  crossings    9 of 9 items passed, 521 s
+    PASS  slack        42 of 42 items passed, 755 s
+    PASS  bench        19 of 19 items passed, 1491 s
+    PASS  drc          3 of 3 items passed, 2723 s
+    PASS  mutants      2 of 2 items passed, 2772 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS duxbury_fec_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the recorded figures of each level with
+runs/signoff.csv of its run, and runs/signoff.csv in the repository holds
+both.
+
 Release 1.2 (runs 24 and 25)
 ----------------------------
 
