@@ -4,8 +4,9 @@ Runs
 Runs 1 to 12 lay out the netlist of 49,575 cells (KES_PE_COUNT 10), runs
 13 to 16 the RTL after the constellation change (53,009 cells with
 KES_PE_COUNT 10 in run 13, 52,890 with 9 from run 14), runs 17 and 18 the
-RTL of release 1.1 (52,701 cells), and runs 19 to 25 the 1.0 GHz grade and
-the RTL of release 1.2 (runs 19 and 20 the release 1.1 RTL at 1000 ps). Setup is
+RTL of release 1.1 (52,701 cells), runs 19 to 25 the 1.0 GHz grade and
+the RTL of release 1.2 (runs 19 and 20 the release 1.1 RTL at 1000 ps), and
+runs 28 to 34 the area recovery of release 1.3. Setup is
 taken at the slow corner and hold at the slow and the fast corner, both for
 clk_core, the clock with the least slack. Trial global routes time ideal
 clocks on the global routes. The flow's stages time propagated clocks, with
@@ -69,6 +70,20 @@ run change                               stage reached     setup WNS setup TNS h
 25  the 800 MHz grade of the same        SIGNOFF PASS      +72 ps    0         +8 ps     0            0            24,017  release
     commit, make signoff from a fresh
     clone
+28  release 1.1's forms of the speed     final             +54 ps    0         +11 ps    0            -            22,775  area_recovery
+    structures (02fb3ff), 800 MHz
+29  the same RTL, 1.0 GHz, SLVT behind   final             +24 ps    0         +8 ps     0            -            23,008  area_recovery
+    the tree
+30  run 28, synthesis effort high        final             +67 ps    0         +10 ps    0            -            22,776  area_recovery
+31  run 29, synthesis effort high        final             +23 ps    0         +10 ps    0            -            22,928  area_recovery
+32  bit-table entry and codeword         SIGNOFF PASS,     +53 ps    0         +9 ps     0            0            22,864  area_recovery,
+    address as in release 1.1; make      release run                                                               release
+    signoff from a fresh clone of
+    2b75d90, 800 MHz
+33  the same, 1.0 GHz, effort high       SIGNOFF PASS,     +39 ps    0         +8 ps     0            0            22,878  area_recovery,
+                                         release run                                                               release
+34  run 28 again from a clean clone of   final             +54 ps    0         +11 ps    0            0            22,775  area_recovery
+    d311920
 === ==================================== ================= ========= ========= ========= ============ ============ ======= ==================
 
 Run 4's setup figures are from before the repair on the global routes, after
@@ -94,6 +109,16 @@ crossings +612 ps    not timed  0
 
 The macros have a typical view only, so the slacks of paths through them are
 estimates.
+
+runs/area_recovery.rst records runs 28 to 34, release 1.3's return to 53 +-2%
+starting utilization: release 1.1's forms of the speed structures in one RTL
+(runs 28 and 29), synthesis effort high (runs 30 and 31, kept for the
+1.0 GHz grade only), and the release runs 32 and 33 with their figures
+against release 1.2, the unit areas before and after and the routed slack
+by path class. Runs 28 to 31 were made in the working tree and their build
+folders were not kept, so their DRC figures are not given here; run 34
+repeated run 28 exactly. The release runs' summary lines are in
+runs/release.rst.
 
 runs/utilization.rst records the floorplan check's miss of the starting
 utilization on the netlists of runs 24 and 25 in the frozen outline, which
