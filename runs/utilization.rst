@@ -129,3 +129,8 @@ nine steps in 36 minutes, and its two floorplan steps printed::
 The routed layouts are not changed by this: both grades routed with no
 overflow and no DRC and passed sign-off at 61.2% and 60.8% routed
 utilization (runs 24 and 25). The miss stays open in the README.
+
+Release 1.3 closes the miss: release 1.1's forms of the speed structures
+in one RTL, and synthesis effort high for the 1.0 GHz grade, bring the
+starting utilization to 53.5% (800 MHz) and 53.9% (1.0 GHz), and the
+misses are taken off ``flow/floorplan_misses.csv`` (runs/area_recovery.rst).
