@@ -281,8 +281,14 @@ was changed for each.
      - The received buffer is read one advance early and held in a
        register, the reslicer's range checks are shortened, and the input
        stage's order check and hold are registered ahead of the clock-gate
-       enable. No early macro clock is used.
-     - runs/closure_1g.rst, by path class
+       enable. No early macro clock is used. Release 1.3 takes the early
+       read and the held point back (release 1.1's form): with SLVT cells in
+       the repair behind the tree the read closes at 1000 ps without them.
+       The registered order check and hold stay.
+     - runs/closure_1g.rst, by path class (release 1.2); for release 1.3
+       runs/area_recovery.rst, by path class: the received-buffer read
+       +39.2 ps and the bit-table reads +72.5 ps at 1000 ps (run 33), no
+       early macro clock
    * - G4
      - Fast-corner latencies planned at 0.55 of the slow ones miss the 15 ps
        tolerance: release 1.1 measured 0.58 for clk_core and about 0.6 for
@@ -294,3 +300,72 @@ was changed for each.
      - no sink is scheduled in either grade, and runs/closure_1g.rst gives
        the slack that shows none is needed (run 24); the own clock checks
        pass at SS and FF with no offset sink
+
+Review of the area recovery plan
+--------------------------------
+
+The plan of release 1.3, which brings both grades back inside the 53 +-2%
+starting utilization, was read against its limits and the records of
+releases 1.1 and 1.2 before the RTL was changed. Four faults were found and
+the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The 1.0 GHz grade could not reach 55% with the RTL structures that it
+       kept. It needed 666 um2 less; the ACS sums written as ``+`` and
+       synthesis effort high gave about 490 um2 in separate trials (55.4%),
+       and what was left (reslicer and slicer, about 200 um2) left a margin
+       inside the error of kept-hierarchy unit areas.
+     - serious
+     - Start from release 1.1's forms of the speed structures in one RTL
+       for both grades, closed at 1000 ps with SLVT cells in the repair
+       behind the tree, as run 20 did; cost each grade from a flat
+       synthesis at its own period and record leakage.
+     - runs 32 and 33 (runs/area_recovery.rst): 53.50% (800 MHz) and 53.9%
+       (1.0 GHz) at the floorplan, routed setup by class all positive at SS
+       (ACS loop +53.1 and +52.4 ps), 5.3% SLVT and 1.35 mW leakage at
+       1.0 GHz
+   * - A2
+     - A grade choice in the design JSON would reach no netlist: synthesis,
+       the equivalence reference and the unit-area synthesis read the RTL
+       with no define, and both forms behave alike at the ports, so both
+       grades would be built in one form and every check would pass.
+     - serious
+     - A grade define became the last lever, with the define passed to
+       every reader, the forms in generate blocks, and a check that fails
+       when a grade's netlist lacks a register of its own form.
+     - not used: no grade define was needed (levers 1 to 3 closed both
+       grades), so both grades are one RTL and there is no per-grade form
+       to check
+   * - A3
+     - A second configuration would push CI well past its time (28 minutes
+       then, about 450 s more for the 1.0 GHz form's function checks).
+     - serious
+     - With a grade define, each grade's chain runs as its own concurrent
+       CI job.
+     - not used: no grade define, so the function checks run once for the
+       one RTL; CI's time on a clean clone is in runs/area_recovery.rst
+   * - A4
+     - Taking back tone_in's registered check would change release 1.2's
+       register behaviour: the registered hold makes UPDATE_HOLD take
+       effect one clk_core cycle after the write, and release 1.1's form
+       reacts in the same cycle. The locked bench reads HOLD_ACTIVE eight
+       cycles later and would not see it.
+     - serious
+     - tone_in's hold and order check and the configuration registers'
+       decode cycle keep release 1.2's form in both grades.
+     - ``git diff d127018`` shows rtl/config_regs.sv unchanged, and in
+       rtl/tone_in.sv only the bit-table entry's form: the one-hot register
+       ``slice_entry`` (loaded with ``1 << tone_pair[5:0]`` where
+       ``slice_pair`` loads ``tone_pair``, reset to 1 where ``slice_pair``
+       resets to 0) became ``slice_pair[5:0]``, the same entry in every
+       cycle; the hold and order registers are untouched. The locked
+       bench's hold_order and apb_collisions runs pass in runs 32 and 33

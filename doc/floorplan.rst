@@ -25,8 +25,10 @@ the utilization of the current netlist in this outline and fails outside
 with the largest figure that stands. Release 1.1's netlist gives 53.5%.
 Release 1.2's gives 56.6% (800 MHz) and 56.7% (1.0 GHz), since its RTL adds
 1,242 um2 of cells for the 1.0 GHz grade while both grades keep this outline
-and its pins, and the die goal leaves no room to grow it. That target is
-missed and listed, at those figures, for both levels (runs/utilization.rst).
+and its pins, and the die goal leaves no room to grow it; release 1.2 listed
+that miss for both levels (runs/utilization.rst). Release 1.3 takes the area
+back in the RTL and gives 53.5% (800 MHz) and 53.9% (1.0 GHz), so no miss is
+listed (runs/area_recovery.rst).
 
 =================== ==================== =========================================
 quantity            value                derivation

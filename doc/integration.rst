@@ -56,17 +56,19 @@ without a driving cell on the clock ports, since the model would count that
 driver into every arc. The macros have a typical view only, which serves
 every corner, so each figure through a macro is an estimate. In the views of
 the release runs, byte_tlast's clock-to-output at the smallest load of its
-table reads 305.9, 209.0 and 155.0 ps at SS, TT and FF in the 1.0 GHz grade
-(run 24) and 264.7, 180.9 and 134.3 ps in the 800 MHz grade (run 25), so
-each model carries its own corner's delays.
+table reads 266.8, 182.4 and 134.9 ps at SS, TT and FF in the 1.0 GHz grade
+(run 33) and 254.8, 175.3 and 130.9 ps in the 800 MHz grade (run 32), so
+each model carries its own corner's delays (release 1.2: 305.9, 209.0 and
+155.0 ps in run 24, 264.7, 180.9 and 134.3 ps in run 25).
 
 Flat timing of a chip can read hold inside a block a few ps worse than the
 block alone, with the chip's own clock drivers. Inside the block the least
-hold slack at FF, above the 10 ps hold uncertainty, is +10.3 ps in the
-1.0 GHz grade (a deinterleaver pick register, run 24) and +7.4 ps in the
-800 MHz grade (a scan shift path between configuration registers, run 25).
-The worst hold figures of the targets tables (+8.4 and +4.8 ps) are vec_in
-port paths, which the chip times against its own launch registers.
+hold slack at FF, above the 10 ps hold uncertainty, is +8.0 ps in the
+1.0 GHz grade (run 33) and +8.5 ps in the 800 MHz grade (run 32), both into
+the scan input of a deinterleaver register from its neighbour in the chain;
+these are the worst hold figures of the targets tables. In release 1.2 the
+worst figures (+8.4 and +4.8 ps) were vec_in port paths, which the chip
+times against its own launch registers.
 
 The SDC files are the constraints of each mode as the block was signed off,
 read on the routed layout with propagated clocks, with the grade's clk_core
@@ -96,7 +98,7 @@ difference_ps   achieved less planned
 =============== ==============================================================
 
 Offset sinks are planned in ``flow/skew_schedule.csv``, which holds none in
-either grade. The clock tables of runs 24 and 25 are summarized under Clocks
+either grade. The clock tables of runs 32 and 33 are summarized under Clocks
 below.
 
 Pins
@@ -113,8 +115,8 @@ south edges). It is written by ``python3 scripts/pin_table.py`` from the LEF.
 From release 1.2 on, both grades place every pin from the pin plan
 (``flow/pin_plan.csv``), which ``scripts/pin_plan.py`` took from the LEF of
 run 18, so the pins stand where release 1.1 put them. The LEFs of runs 24 and
-25 have every one of the 893 signal pins in the same place and layer as run
-18's (``python3 scripts/pin_plan.py A.lef B.lef`` compares two abstracts).
+25 (release 1.2) and 32 and 33 (release 1.3) have every one of the 893
+signal pins in the same place and layer as run 18's (``python3 scripts/pin_plan.py A.lef B.lef`` compares two abstracts).
 Release 1.0's pins lay elsewhere within the same ranges.
 
 ======================= ===== ====== ===== ==========================
@@ -173,26 +175,26 @@ scan_clk     10 ns    tester clock, shift mode only
 ============ ======== ==================================================================
 
 The insertion delay inside the block, from the clock pin to the register and
-macro clock pins, in the release runs of release 1.2 (clock tables at SS and
-FF), run 25 for the 800 MHz grade and run 24 for the 1.0 GHz grade:
+macro clock pins, in the release runs of release 1.3 (clock tables at SS and
+FF), run 32 for the 800 MHz grade and run 33 for the 1.0 GHz grade:
 
 ======== ============ ========================= =========================
 grade    clock        SS, earliest / mean /      FF, earliest / mean /
                       latest (ps)                latest (ps)
 ======== ============ ========================= =========================
-800 MHz  clk_core     267.0 / 275.5 / 297.6         156.1 / 164.5 / 177.6
-800 MHz  clk_vec      288.9 / 291.0 / 294.6         172.1 / 175.0 / 178.0
-800 MHz  clk_pkt      109.2 / 110.0 / 110.6         63.8 / 64.6 / 65.1
-800 MHz  pclk         158.1 / 159.4 / 160.6         94.6 / 95.3 / 96.3
-1.0 GHz  clk_core     259.6 / 267.2 / 304.1         149.0 / 159.2 / 175.2
-1.0 GHz  clk_vec      285.5 / 286.9 / 288.0         170.7 / 172.1 / 173.4
-1.0 GHz  clk_pkt      115.2 / 116.1 / 117.1         67.2 / 68.0 / 68.9
-1.0 GHz  pclk         152.3 / 155.2 / 157.3         90.9 / 93.0 / 94.5
+800 MHz  clk_core     269.1 / 279.7 / 309.6         156.0 / 166.4 / 180.4
+800 MHz  clk_vec      293.3 / 295.6 / 298.6         172.6 / 177.3 / 180.0
+800 MHz  clk_pkt      111.7 / 113.1 / 113.8         65.2 / 66.4 / 67.0
+800 MHz  pclk         200.9 / 202.2 / 202.7         123.1 / 124.2 / 124.8
+1.0 GHz  clk_core     256.0 / 267.8 / 290.8         149.6 / 159.8 / 172.0
+1.0 GHz  clk_vec      298.9 / 301.9 / 304.5         178.4 / 181.2 / 183.5
+1.0 GHz  clk_pkt      110.1 / 110.7 / 111.3         64.1 / 64.7 / 65.3
+1.0 GHz  pclk         158.1 / 160.0 / 162.1         93.5 / 95.0 / 96.2
 ======== ============ ========================= =========================
 
-The macros' clock pins lie within the clk_core figures (281.3 to 297.6 ps at
-SS and 165.7 to 177.6 ps at FF in the 800 MHz grade, 270.9 to 304.1 ps and
-159.3 to 175.2 ps in the 1.0 GHz grade). The chip balances each clock to the
+The macros' clock pins lie within the clk_core figures (284.6 to 309.6 ps at
+SS and 162.1 to 180.4 ps at FF in the 800 MHz grade, 272.3 to 290.8 ps and
+155.5 to 172.0 ps in the 1.0 GHz grade). The chip balances each clock to the
 means of the grade that it places. The neighbouring blocks plan their hold on
 the vectoring bus against the FF figure of clk_vec, whose sinks are all
 pass-through flops.

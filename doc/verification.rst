@@ -80,25 +80,25 @@ Coverage and mutants
 --------------------
 
 The coverage and mutant checks of the sign-off command run the testbench on the
-RTL. On the RTL of release 1.2 (commit d127018), with the main testbench of
-commit b395d37 alone, runs 26 (800 MHz grade) and 27 (1.0 GHz grade) passed
-all twelve runs with the figures of the release runs (1000 pairs per kcycle
-in workload, 937 bytes per kcycle in the steady state and 916 in the hardest
-Reed-Solomon case) and reached the same coverage and mutant figures
-(runs/testbench.rst):
+RTL. On the RTL of release 1.3 (commit 2b75d90), the release runs 32 (800 MHz
+grade) and 33 (1.0 GHz grade) passed all twelve runs with the figures of
+release 1.2 (1000 pairs per kcycle in workload, 937 bytes per kcycle in the
+steady state and 916 in the hardest Reed-Solomon case) and reached:
 
 =================================== =========== ===========
 figure                              bar         reached
 =================================== =========== ===========
 lines                               90%         99.6%
-branches                            90%         98.6%
+branches                            90%         98.3%
 mutants, all                        85%         29 of 30 caught
 mutants, control                    70%         19 of 20 caught
 =================================== =========== ===========
 
-The release runs 24 and 25 reached 26 of 30 and 19 of 20 with the main
-testbench of release 1.2, and release 1.1's RTL (run 18) reached 99.5%,
-98.1%, 29 of 30 and 20 of 20.
+Runs 26 and 27, the same checks on the RTL of release 1.2 with the main
+testbench of commit b395d37, reached 99.6%, 98.6%, 29 of 30 and 19 of 20
+(runs/testbench.rst); the release runs 24 and 25 reached 26 of 30 and 19 of
+20 with the main testbench of release 1.2, and release 1.1's RTL (run 18)
+reached 99.5%, 98.1%, 29 of 30 and 20 of 20.
 
 The points not reached, listed in the check's ``uncovered.txt``, are corner
 states of the core-reset handshake and the read of KES_CONFIG in the
@@ -137,7 +137,8 @@ output only where path decisions are close on cross constellations. The
 vector case noisy_cross was added for it and catches it (run record
 recommendation_trellis).
 
-Two mutants survive in both grades, and no port can observe either:
+Two mutants of the default draw survive in both grades, in runs 32 and 33 as
+in runs 26 and 27, and no port can observe either:
 
 * Number 0 (all) inverts bit 0 of the byte value written into the bit
   packer's FIFO for an entry that carries no byte (``bit_packer.sv``, the FIFO
@@ -149,6 +150,56 @@ Two mutants survive in both grades, and no port can observe either:
   FIFO (``step_real`` stuck at 1). Such a write covers at most four free slots
   at the write pointer, which the next real step writes again before they are
   read.
+
+Mutants on the lines that release 1.3 changed
+---------------------------------------------
+
+The sign-off command draws its mutants from each expression's own text and
+cannot be aimed at lines, so the lines that release 1.3 added or changed
+against release 1.2 (``git diff -U0 d127018 2b75d90 -- rtl``, 203 lines,
+most of them in the ACS, the reslicer and the deinterleaver) were met by
+six further draws, ``signoff run signoff/duxbury_fec.toml --only mutants
+--seed N`` for N = 1 to 6, on the RTL of commit 2b75d90 (the RTL is the same
+in both grades), with the mutants that fell on those lines taken from each
+draw's ``mutants.csv``. With the default draw of runs 32 and 33, 27 mutants
+fell on them:
+
+=============================== ========= ======================================
+file                            mutants   verdict
+=============================== ========= ======================================
+rtl/deinterleaver.sv            12        11 caught, 1 survived (line 436)
+rtl/reslicer.sv                 4         3 caught, 1 proved equivalent
+rtl/acs.sv                      3         2 caught, 1 survived (line 23)
+rtl/slicer.sv                   2         caught
+rtl/branch_metric.sv            2         caught
+rtl/received_buffer.sv          2         caught
+rtl/bit_table.sv                1         caught
+rtl/rs_decoder.sv               1         caught
+=============================== ========= ======================================
+
+The runs that caught them were hold_order, close_metrics,
+one_data_byte, rs_errors, apb_collisions, workload and backpressure. The two
+survivors are listed in ``tb/pending`` with their reasons:
+
+* rtl/acs.sv line 23 (seed 3): bit 11 of the difference in ``below()``
+  stuck at 0. ``below()`` returns ``16'(a - b) >= 32768``, which reads bit
+  15 alone, so no output can change; the command's proof did not end within
+  its minute, so it stands as a survivor rather than as proved.
+* rtl/deinterleaver.sv line 436 (seed 5): the round-robin pointer never
+  moves, so the lowest readable line from line 0 is always read first. The
+  ports show it in the order of codewords between lines that are readable at
+  once, but the locked testbench checks each line's codewords in order and
+  not the order between lines, and the rates do not move.
+
+The six draws as a whole judge the locked testbench on all of the RTL. Over
+them it caught 154 of 180 mutants of the first kind and 102 of 120 in
+control logic (bars 26 of 30 and 14 of 20 in each draw); the draws of seeds
+3 and 5 fell below the first bar (23 and 25 of 30) and passed only the
+second. Their other survivors lie on lines that release 1.3 did not change
+(among them the SECDED decoder's flip compare, the clock muxes' test_mode
+pins, idle RAM enables, the bit packer's FIFO bookkeeping and reset values
+that are written before use); no reason was worked out for each of them, and
+the testbench is locked, so they are not answered with tests here.
 
 Not checked
 -----------
