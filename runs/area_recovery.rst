@@ -334,3 +334,21 @@ in doc/verification.rst (Mutants on the lines that release 1.3 changed) and
 ``tb/pending``. The locked bench's hold_order and apb_collisions runs, which
 judge the UPDATE_HOLD cycle and the APB access cycles that release 1.3
 keeps, passed in both grades.
+
+CI
+--
+
+CI ran nine steps one after another until release 1.3, 28 minutes on the
+machine of release 1.2. On a clean clone of commit 6910457 with an empty
+HOME it passed all nine in 27.2 minutes (the function checks 396 s, the
+800 MHz grade's flow 72 s, equivalence 48 s, early sign-off 464 s, floorplan
+check 7 s, the 1.0 GHz grade's flow 129 s, early sign-off 506 s, floorplan
+check 8 s). The early sign-off spends nearly all of its time in the
+constraint checks (459 of 464 s at 800 MHz).
+From commit 6d21118 the function checks and each grade's chain run side by
+side, as design review A3 planned for a grade define, with five sign-off
+cores each. On a clean clone of 6d21118 with an empty HOME it passed all
+nine steps in 702 s (11.7 minutes; the function checks 484 s, the 800 MHz
+chain 702 s, the 1.0 GHz chain 684 s). With ``make`` and ``signoff``
+replaced on the path by commands that exit 1, it printed "1 passed, 8
+failed" and exited 1.
