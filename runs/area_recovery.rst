@@ -108,9 +108,9 @@ value in every cycle), and the codeword buffer's counted address and
 registered end flags (the address is the base plus the index again). Runs
 32 and 33 carry them.
 
-**3. Synthesis effort high (commit 4a9fed8).** ``synthesize -effort high``
-keeps every register (9,540 in the netlists of both grades), ``make
-equivalence`` proves both grades' placed netlists equal to the RTL, and the
+**3. Synthesis effort high (commit 4a9fed8).** Synthesis at high effort
+(tools/README.rst) keeps every register (9,540 in the netlists of both
+grades), ``make equivalence`` proves both grades' placed netlists equal to the RTL, and the
 sign-off rtl check passes on both (runs 32 and 33), though in the 1.0 GHz
 netlist 75 of its 30,528 compare points rest on 20,000 random cycles where
 the proof did not end, against 15 in the 800 MHz netlist. At 1.0 GHz it took the floorplan figure from

@@ -82,7 +82,7 @@ trial                                         area (um2,   change    worst slack
                                               included)              estimate
 ============================================= ============ ========= =============
 as released (the flow's synthesis, run 24)    22,215.0     -         -238 ps
-``synthesize -effort high``                   21,861.9     -353.1    -261 ps
+synthesis at high effort                      21,861.9     -353.1    -261 ps
 ACS sums written as ``+`` for synthesis to    22,078.0     -137.0    -131 ps
 map, in place of the prefix-carry function
 ============================================= ============ ========= =============
