@@ -6,7 +6,7 @@ Runs 1 to 12 lay out the netlist of 49,575 cells (KES_PE_COUNT 10), runs
 KES_PE_COUNT 10 in run 13, 52,890 with 9 from run 14), runs 17 and 18 the
 RTL of release 1.1 (52,701 cells), runs 19 to 25 the 1.0 GHz grade and
 the RTL of release 1.2 (runs 19 and 20 the release 1.1 RTL at 1000 ps), and
-runs 28 to 36 the area recovery of release 1.3. Setup is
+runs 28 to 37 the area recovery of release 1.3. Setup is
 taken at the slow corner and hold at the slow and the fast corner, both for
 clk_core, the clock with the least slack. Trial global routes time ideal
 clocks on the global routes. The flow's stages time propagated clocks, with
@@ -88,6 +88,9 @@ run change                               stage reached     setup WNS setup TNS h
     d127018 (release 1.2, 800 MHz)
 36  run 24 again from a clean clone of   final             +42 ps    0         +10 ps    0            0            24,173  area_recovery
     d127018 (release 1.2, 1.0 GHz)
+37  2b75d90 at 800 MHz with synthesis    final             +53 ps    0         +9 ps     0            0            22,864  area_recovery
+    effort high: the same netlist and
+    routed DEF as run 32
 === ==================================== ================= ========= ========= ========= ============ ============ ======= ==================
 
 Run 4's setup figures are from before the repair on the global routes, after
@@ -114,7 +117,7 @@ crossings +612 ps    not timed  0
 The macros have a typical view only, so the slacks of paths through them are
 estimates.
 
-runs/area_recovery.rst records runs 28 to 36, release 1.3's return to 53 +-2%
+runs/area_recovery.rst records runs 28 to 37, release 1.3's return to 53 +-2%
 starting utilization: release 1.1's forms of the speed structures in one RTL
 (runs 28 and 29), synthesis effort high (runs 30 and 31, kept for the
 1.0 GHz grade only), and the release runs 32 and 33 with their figures

@@ -54,6 +54,8 @@ run RTL and synthesis                cells at the  placed    routed    routed   
 36  run 24 again (release 1.2,       8,536 um2,    9,779     10,161    61.19%   +42.2 ps +10.3 ps
     1.0 GHz), from a clone of        56.7%
     d127018
+37  2b75d90, 800 MHz, synthesis      7,278 um2,    8,509     8,852     57.87%   +53.1 ps +8.7 ps
+    effort high                      53.50%
 === ================================ ============= ========= ========= ======== ======== =========
 
 Runs 35 and 36 rebuilt release 1.2's release runs 25 and 24 through the
@@ -170,8 +172,12 @@ only where release 1.2's port and register behaviour must stay (tone_in's
 registered hold and order check, the configuration registers' decode
 cycle, the bit packer's records on the trellis clock: about 11 um2 of
 cells at the floorplan between them). What remains is synthesis effort,
-which at this period moves area into the placement repair (run 30), and
-leaving out cells or functions, which the plan rules out.
+and leaving out cells or functions, which the plan rules out. On the
+02fb3ff RTL high effort moved area into the placement repair (run 30); on
+the release RTL it gives the 800 MHz grade the very netlist of the default
+effort (run 37: the synthesis kept its default build, which the high-effort
+build did not improve on, and the netlist and the final DEF are byte for
+byte those of run 32), so it has nothing left to give there.
 
 Unit areas
 ----------
