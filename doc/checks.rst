@@ -220,6 +220,7 @@ change, no plain flop outside the synchronizers). It prints one line for each it
 A target that the layout misses for a known reason is listed for its level in
 ``flow/floorplan_misses.csv`` with the largest figure that stands. The check
 prints such an item as ``MISS`` at or below that figure and fails it above,
-and it fails a listed item that no longer misses. The starting utilization
-of both grades is listed (runs/utilization.rst), where the seen-to-fail
-cases of the list are also recorded.
+and it fails a listed item that no longer misses. Release 1.2 listed the starting
+utilization of both grades (runs/utilization.rst, where the seen-to-fail
+cases of the list are also recorded); release 1.3 meets it in both, and the
+list is empty (runs/area_recovery.rst).
