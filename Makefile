@@ -10,6 +10,16 @@ ifeq ($(LEVEL),)
 $(error GRADE is 800 or 1g)
 endif
 DESIGN_JSON = $(DESIGN_JSON_$(GRADE))
+
+# ECO=1 builds the grade's first ECO level (release 1.3.1) on the grade's
+# final database, in its own build folder. Its RTL and testbench are the
+# patched copies under build/eco1, which its design JSON names.
+ECO =
+BASE_LEVEL := $(LEVEL)
+ifeq ($(ECO),1)
+LEVEL := $(LEVEL)_eco1
+DESIGN_JSON := designs/$(LEVEL).json
+endif
 GRADE_SETTINGS = flow/grade_$(GRADE).tcl
 
 DESIGN = duxbury_fec
@@ -33,8 +43,24 @@ run_logged = $(1) > $(2) 2>&1 || (tail -n 40 $(2); exit 1)
 .PHONY: all synth floorplan place cts route final gds views ci-flow equivalence early floorplan-check cases unit-area paths classes signoff signoff-layout picture FORCE
 all: final views gds picture
 
+# patched copies for the ECO levels
+# A copy is rewritten only when its content changes.
+ECO_COPY = build/eco1
+ECO_PATCHED = $(ECO_COPY)/rtl/config_regs.sv $(ECO_COPY)/tb/duxbury_fec_tb.sv
+patched_copy = mkdir -p $(@D) && cp $(1) $@.new && patch --quiet --no-backup-if-mismatch $@.new $(2) && \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO_COPY)/rtl/config_regs.sv: FORCE
+	@$(call patched_copy,rtl/config_regs.sv,eco/config_regs.patch)
+
+$(ECO_COPY)/tb/duxbury_fec_tb.sv: FORCE
+	@$(call patched_copy,tb/duxbury_fec_tb.sv,eco/testbench.patch)
+
+.PHONY: eco-copy
+eco-copy: $(ECO_PATCHED)
+
 # synthesis
-$(BUILD)/synth.sum: FORCE
+$(BUILD)/synth.sum: $(filter $(ECO_COPY)/%,$(RTL_FILES)) FORCE
 	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) $(GRADE_SETTINGS) tools/synthesis.tcl tools/tools.mk constraints/func.sdc)
 
 $(NETLIST): $(BUILD)/synth.sum
@@ -55,6 +81,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	$$(call run_logged,BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) $(LAYOUT) flow/$(1).tcl,$(BUILD)/$(1).log)
 endef
 
+ifneq ($(ECO),1)
 $(eval $(call stage,floorplan,$(NETLIST)))
 $(eval $(call stage,macros,$(BUILD)/floorplan.odb))
 $(eval $(call stage,pins,$(BUILD)/macros.odb flow/pin_plan.csv))
@@ -68,6 +95,9 @@ $(eval $(call stage,global_route,$(BUILD)/cts.odb))
 $(eval $(call stage,detail_route,$(BUILD)/global_route.odb))
 $(eval $(call stage,eco,$(BUILD)/detail_route.odb constraints/shift.sdc))
 $(eval $(call stage,fill,$(BUILD)/eco.odb))
+else
+include eco/eco1.mk
+endif
 $(eval $(call stage,final,$(BUILD)/fill.odb))
 
 # A name in the constraints that matches nothing is only a warning to the
@@ -172,12 +202,26 @@ classes:
 	$(call run_logged,ODB=$(PATHS_ODB) SPEF=$(PATHS_SPEF) $(LAYOUT) scripts/slack_classes.tcl,$(BUILD)/classes.log)
 	grep '^CLASS ' $(BUILD)/classes.log
 
-# The own checks run after the sign-off command even when it fails, and the
-# target fails if either did.
+# Sign-off of one level: the sign-off command in the level's own folder, then
+# the own checks, which run even when the command fails, and the target fails
+# if either did. The base levels are compared with their rows of
+# runs/signoff.csv, and only the ECO levels record.
 SIGNOFF_JOBS = 10
-SIGNOFF_FLAGS = --record
-signoff: final views gds
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+SIGNOFF_FLAGS_BASE =
+SIGNOFF_FLAGS_ECO = --record
+SIGNOFF_FLAGS = $(if $(filter 1,$(ECO)),$(SIGNOFF_FLAGS_ECO),$(SIGNOFF_FLAGS_BASE))
+SIGNOFF_OUT = build/signoff/$(LEVEL)
+.PHONY: signoff-level
+signoff-level: final views gds
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# every level: each grade's base, then its ECO level on that rebuilt base
+signoff:
+	@failed=0; for grade in 800 1g; do \
+		$(MAKE) --no-print-directory signoff-level GRADE=$$grade ECO= || failed=1; \
+		$(MAKE) --no-print-directory signoff-level GRADE=$$grade ECO=1 || failed=1; \
+	done; exit $$failed
 
 # own sign-off checks, for targets that the sign-off command does not measure
 # They read what the flow has built and build nothing themselves.
@@ -189,7 +233,7 @@ SHARES_DEF = $(FINAL).def
 SHARES_LEFS = $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
 CHECKS = $(BUILD)/checks
-OWN_CHECKS = scan-shift reset-x-rtl reset-x-synth clocks-ss clocks-ff cell-shares
+OWN_CHECKS = scan-shift reset-x-rtl reset-x-synth clocks-ss clocks-ff cell-shares pin-plan $(if $(filter 1,$(ECO)),spare-cells)
 
 # A check passes only on its own PASS line and a zero exit, so a run that
 # stops early or prints nothing fails.
@@ -205,7 +249,7 @@ scan-shift:
 	@$(call own_check,scan_shift,python3 scripts/scan_shift.py $(SCAN_NETLIST) --work $(CHECKS)/scan_shift --simulate '$(CHECK_SIMULATE)')
 
 reset-x-rtl:
-	@$(call own_check,reset_x_rtl,python3 scripts/reset_x.py reset_x_rtl --work $(CHECKS)/reset_x_rtl --simulate '$(CHECK_SIMULATE)')
+	@$(call own_check,reset_x_rtl,python3 scripts/reset_x.py reset_x_rtl --design $(DESIGN_JSON) --work $(CHECKS)/reset_x_rtl --simulate '$(CHECK_SIMULATE)')
 
 reset-x-synth:
 	@$(call own_check,reset_x_synth,python3 scripts/reset_x.py reset_x_synth --netlist $(RESET_NETLIST) --work $(CHECKS)/reset_x_synth --simulate '$(CHECK_SIMULATE)')
@@ -215,5 +259,14 @@ clocks-ss clocks-ff: clocks-%:
 
 cell-shares:
 	@$(call own_check,cell_shares,python3 scripts/cell_shares.py $(SHARES_DEF) $(addprefix --lef ,$(SHARES_LEFS)))
+
+# every signal pin of the abstract where the pin plan puts it
+pin-plan:
+	@$(call own_check,pin_plan,python3 scripts/pin_plan.py --check flow/pin_plan.csv $(FINAL).lef)
+
+# spare-cell groups of an ECO layout, by region, with their inputs tied and
+# their outputs open
+spare-cells:
+	@$(call own_check,spare_cells,python3 eco/spare_cells.py $(FINAL).v $(FINAL).def --settings eco/spares.tcl)
 
 FORCE:

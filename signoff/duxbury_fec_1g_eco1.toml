@@ -1,0 +1,42 @@
+include = ["signoff/duxbury_fec_1g_eco1.limits.toml", "signoff/duxbury_fec.common.toml"]
+design = "designs/duxbury_fec_1g_eco1.json"
+
+[files]
+synth = "build/duxbury_fec_1g_eco1/synth/duxbury_fec.v"
+def = "build/duxbury_fec_1g_eco1/final/duxbury_fec.def"
+gds = "build/duxbury_fec_1g_eco1/final/duxbury_fec.gds"
+
+# clk_core period in ps, as in designs/duxbury_fec_1g_eco1.json
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# release 1.3's layout of the grade, as make rebuilds it, which the ECO stage
+# accepts only with the checksums of eco/start_1g.sha256
+[frozen]
+start = "build/duxbury_fec_1g/final/duxbury_fec.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*_flop"]
+reason = "the spare flops are new cells with a clock pin, tied low with their data and scan inputs, so the clock tree check counts them as added sinks; no start cell, sink or tree cell changes"
+
+# the ECO edits no start cell, and adds only its gates and the spare groups
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
