@@ -34,9 +34,11 @@ build_site_map
 # ID release term
 # Each read-data bit takes the ID decode ANDed with the read load into its
 # next state. The load (DECODE of a read to a valid address) keeps the term
-# off writes and idle cycles, in which the register loads zero or holds.
+# off writes and idle cycles, in which the register loads zero or holds. The
+# term is made once, so that the load net, which is on clk_core's near-critical
+# paths of the read mux, gets one more pin, and the copy of the load with the
+# most slack at the start is used.
 set db [ord::get_db]
-set touched_nets {}
 proc new_cell {name master} {
     set cell [$::db findMaster $master]
     if {$cell eq "NULL"} {
@@ -45,43 +47,72 @@ proc new_cell {name master} {
     return [odb::dbInst_create $::block $cell $name]
 }
 
-foreach signal {decode load} {
-    set net [$block findNet [set eco_${signal}_net]]
-    if {$net eq "NULL"} {
-        error "net [set eco_${signal}_net] of the $signal is not in the start layout"
+read_spef -corner slow $base_dir/final/$design.slow.spef
+read_spef -corner fast $base_dir/final/$design.fast.spef
+set load_net {}
+set load_slack -inf
+foreach candidate $eco_load_nets {
+    lassign $candidate name polarity
+    set path [lindex [find_timing_paths -path_delay max -through [get_nets $name]] 0]
+    set slack [get_property $path slack]
+    puts [format "eco1: read load %s (%s) at %.1f ps" $name [expr {$polarity ? "true" : "complement"}] $slack]
+    if {$slack > $load_slack} {
+        set load_slack $slack
+        lassign $candidate load_net load_polarity
     }
-    if {![set eco_${signal}_polarity]} {
-        set inverter [new_cell eco1_id_${signal}_inverter INVx1_ASAP7_75t_R]
-        set output [odb::dbNet_create $block eco1_id_${signal}]
-        [$inverter findITerm A] connect $net
-        [$inverter findITerm Y] connect $output
-        place_near [$inverter getName] [[net_driver $net] getBBox]
-        lappend touched_nets [$net getName]
-        set net $output
+}
+set decode_net {}
+foreach candidate $eco_decode_nets {
+    if {[lindex $candidate 1] == $load_polarity} {
+        set decode_net [lindex $candidate 0]
+        break
     }
-    set ${signal}_term $net
-    lappend touched_nets [$net getName]
+}
+if {$decode_net eq {}} {
+    error "no copy of the ID decode of the load's polarity"
+}
+puts "eco1: term from decode $decode_net and load $load_net"
+
+# true inputs take an AND, complemented ones a NOR
+set term [new_cell eco1_id_term [expr {$load_polarity ? "AND2x2_ASAP7_75t_R" : "NOR2x1_ASAP7_75t_R"}]]
+set term_net [odb::dbNet_create $block eco1_id_term]
+[$term findITerm A] connect [$block findNet $decode_net]
+[$term findITerm B] connect [$block findNet $load_net]
+[$term findITerm Y] connect $term_net
+set touched_nets [list $decode_net $load_net [$term_net getName]]
+set flops {}
+foreach register $eco_bits {
+    lappend flops [$block findInst $register]
 }
 
-foreach register $eco_bits {
-    set flop [$block findInst $register]
+foreach register $eco_bits flop $flops {
     if {$flop eq "NULL"} {
         error "register $register is not in the start layout"
     }
     regexp {response_data\[(\d+)\]} $register -> bit
     set data [$flop findITerm D]
     set next_state [$data getNet]
-    set gate [new_cell eco1_id_bit$bit AO21x1_ASAP7_75t_R]
+    set gate [new_cell eco1_id_bit$bit OR2x2_ASAP7_75t_R]
     set output [odb::dbNet_create $block eco1_id_bit${bit}_next]
     $data disconnect
-    [$gate findITerm B] connect $next_state
-    [$gate findITerm A1] connect $decode_term
-    [$gate findITerm A2] connect $load_term
+    [$gate findITerm A] connect $next_state
+    [$gate findITerm B] connect $term_net
     [$gate findITerm Y] connect $output
     $data connect $output
     place_near [$gate getName] [$flop getBBox]
     lappend touched_nets [$next_state getName] [$output getName]
 }
+
+# the term gate at the middle of the three registers
+set x 0
+set y 0
+foreach flop $flops {
+    set box [$flop getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $flops]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $flops]}]
+}
+set unit [$block getDbUnitsPerMicron]
+place_near_point eco1_id_term [expr {$x / $unit}] [expr {$y / $unit}]
 
 # spare groups
 # Groups stand on a square grid over the standard-cell rows, at a pitch that
@@ -99,7 +130,6 @@ foreach {kind master count} $spare_group {
     set cell [$db findMaster $master]
     set group_area [expr {$group_area + $count * [$cell getWidth] * [$cell getHeight]}]
 }
-set unit [$block getDbUnitsPerMicron]
 set group_area [expr {$group_area / $unit / $unit}]
 set cell_area 0.0
 foreach inst $start_cells {
@@ -127,7 +157,7 @@ for {set y [expr {[$core yMin] / double($unit) + $pitch / 2}]} {$y < [$core yMax
                 set name ${prefix}_$kind[expr {$count > 1 ? "_$index" : ""}]
                 set inst [new_cell $name $master]
                 foreach term [$inst getITerms] {
-                    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+                    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
                     if {[$term isInputSignal] || $kind eq "tielo"} {
                         $term connect $low
                     }
@@ -181,20 +211,40 @@ check_antennas
 filler_placement $fill_cells
 check_placement
 global_connect
-write_db $build_dir/fill.odb
 
 # timing of the new paths
 extract_for_timing $build_dir/eco1.spef
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+report_slack_by_clock before_repair
+
+# setup repair of the new gates alone
+# A gate on a failing path takes the next faster threshold voltage that the
+# grade loads. The flavours share one footprint and pin shapes, so the
+# routing stays as it is.
+set eco_gates [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] eco1_id_*]
+foreach name $eco_gates {
+    set inst [$block findInst $name]
+    foreach vt [lrange $cell_vts 1 end] {
+        set path [lindex [find_timing_paths -path_delay max -through [get_pins $name/Y]] 0]
+        set slack [get_property $path slack]
+        if {$slack >= 0} break
+        set suffix [dict get {LVT L SLVT SL} $vt]
+        set faster [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$suffix]
+        puts [format "eco1: %s at %.1f ps, now %s" $name $slack $faster]
+        $inst swapMaster [$db findMaster $faster]
+    }
+}
+write_db $build_dir/fill.odb
+
 report_design_area
 report_slack_by_clock eco1
 foreach register $eco_bits {
     report_checks -path_delay max -to $register/D -format full_clock_expanded
     report_checks -path_delay min -to $register/D -corner fast -format full_clock_expanded
 }
-foreach gate [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] eco1_id_*] {
-    foreach pin {A1 A2 B} {
+foreach gate $eco_gates {
+    foreach pin {A B} {
         report_checks -path_delay max -through $gate/$pin -corner slow
         report_checks -path_delay min -through $gate/$pin -corner fast
     }

@@ -126,12 +126,3 @@ proc place_near {name box} {
     set unit [[ord::get_db_block] getDbUnitsPerMicron]
     place_near_point $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
 }
-
-proc net_driver {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    error "net [$net getName] has no driving cell"
-}

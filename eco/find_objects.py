@@ -168,14 +168,11 @@ def main():
     if read_load in (0, ones):
         raise ValueError("the random start never or always sets the read load")
 
-    def find(target, what):
-        positive = sorted(net for net in values if values[net] == target)
-        negative = sorted(net for net in values if values[net] == ~target & ones)
-        if positive:
-            return positive[0], 1
-        if negative:
-            return negative[0], 0
-        raise ValueError("no net of the cone carries the %s" % what)
+    # every net of the cone that carries the load, true or complemented
+    load_nets = [(net, 1) for net in sorted(values) if values[net] == read_load]
+    load_nets += [(net, 0) for net in sorted(values) if values[net] == ~read_load & ones]
+    if not load_nets:
+        raise ValueError("no net of the cone carries the read load")
 
     # The ID word has no bit set at 4, 5 or 8, so the decode is not in the
     # cone: it is taken from the decode register's output, through the
@@ -196,22 +193,19 @@ def main():
             if output and output not in decode_nets:
                 decode_nets[output] = decode_nets[net] ^ (function.replace(" ", "") != "A")
                 pending.append(output)
-    positive = sorted(net for net, polarity in decode_nets.items() if polarity)
-    decode_net, decode_polarity = (positive[0], 1) if positive else (decode[1]["QN"], 0)
-    load_net, load_polarity = find(read_load, "read load")
 
     with open(options.out, "w") as out:
         out.write("# written by eco/find_objects.py from %s\n" % options.netlist)
         out.write("set eco_bits {%s}\n" % " ".join("{%s}" % inst for inst, _ in bits))
         out.write("set eco_decode_register {%s}\n" % decode[0])
-        out.write("set eco_decode_net {%s}\n" % decode_net)
-        out.write("set eco_decode_polarity %d\n" % decode_polarity)
-        out.write("set eco_load_net {%s}\n" % load_net)
-        out.write("set eco_load_polarity %d\n" % load_polarity)
+        out.write("set eco_decode_nets {%s}\n" % " ".join("{{%s} %d}" % pair for pair in sorted(decode_nets.items())))
+        out.write("set eco_load_nets {%s}\n" % " ".join("{{%s} %d}" % pair for pair in load_nets))
     print("bits: " + ", ".join("%s (D %s)" % (inst, pins["D"]) for inst, pins in bits))
-    print("ID decode: %s, net %s, %s" % (decode[0], decode_net, "true" if decode_polarity else "complement"))
-    source = "%s/%s" % driver[load_net] if load_net in driver else "a register"
-    print("read load: net %s, %s, driven by %s" % (load_net, "true" if load_polarity else "complement", source))
+    for net, polarity in sorted(decode_nets.items()):
+        print("ID decode: %s, net %s, %s" % (decode[0], net, "true" if polarity else "complement"))
+    for net, polarity in load_nets:
+        source = "%s/%s" % driver[net] if net in driver else "a register"
+        print("read load: net %s, %s, driven by %s" % (net, "true" if polarity else "complement", source))
     print("cone: %d nets, %d gates, %d random vectors" % (len(values), len(order), WORDS))
 
 
