@@ -265,8 +265,11 @@ pin-plan:
 	@$(call own_check,pin_plan,python3 scripts/pin_plan.py --check flow/pin_plan.csv $(FINAL).lef)
 
 # spare-cell groups of an ECO layout, by region, with their inputs tied and
-# their outputs open
+# their outputs open, and every logic cell within two grid pitches of a
+# group, measured along the routing axes
+SPARE_REACH = 32
 spare-cells:
-	@$(call own_check,spare_cells,python3 eco/spare_cells.py $(FINAL).v $(FINAL).def --settings eco/spares.tcl)
+	@$(call own_check,spare_cells,python3 scripts/spare_cells.py $(FINAL).v $(FINAL).def --group eco/spare_group.csv \
+		--settings flow/settings.tcl --reach $(SPARE_REACH))
 
 FORCE:

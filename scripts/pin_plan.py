@@ -47,7 +47,30 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", nargs="+", help="one abstract to write a plan from, or two to compare")
     parser.add_argument("--plan", help="write the plan here (CSV)")
+    parser.add_argument("--check", help="check one abstract against this plan (CSV)")
     args = parser.parse_args()
+
+    if args.check:
+        plan = {}
+        with open(args.check) as file:
+            rows = [line for line in file if not line.startswith("#")]
+        for row in csv.DictReader(rows):
+            plan[row["pin"]] = (row["layer"], *(float(row[key]) for key in ("x1", "y1", "x2", "y2")))
+        if len(args.lef) != 1:
+            raise SystemExit("give one abstract to check against the plan")
+        pins = read_pins(args.lef[0])
+        placed = [name for name in plan if name in pins and pins[name][0] == plan[name][0]
+                  and all(abs(a - b) < 0.0005 for a, b in zip(pins[name][1:], plan[name][1:]))]
+        extra = sorted(set(pins) - set(plan))
+        misses = sorted(set(plan) - set(placed))
+        for name in misses[:20]:
+            print(f"{name}: {pins.get(name, 'missing')} against the plan's {plan[name]}")
+        for name in extra[:20]:
+            print(f"{name}: not in the plan")
+        passed = not misses and not extra
+        print(f"CHECK pin_plan {'PASS' if passed else 'FAIL'} {len(placed)} of {len(plan)} pins where the plan "
+              f"puts them, {len(extra)} pins not in the plan")
+        sys.exit(0 if passed else 1)
 
     if args.plan:
         pins = read_pins(args.lef[0])

@@ -18,7 +18,7 @@ def main(options):
     if options.netlist:
         design = [options.netlist]
     else:
-        design = json.load(open("design.json"))["files"]
+        design = json.load(open(options.design))["files"]
     for path in design:
         if not os.path.isfile(path):
             return False, "missing " + path
@@ -53,7 +53,8 @@ def main(options):
 if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="Reset from an unknown state and look for unknown control outputs.")
     parser.add_argument("name", help="name of the check")
-    parser.add_argument("--netlist", help="gate netlist; without it the RTL of design.json")
+    parser.add_argument("--netlist", help="gate netlist; without it the RTL of the design JSON")
+    parser.add_argument("--design", default="design.json", help="design JSON whose RTL is simulated")
     parser.add_argument("--work", required=True, help="folder for the file list and log")
     parser.add_argument("--simulate", required=True, help="simulator command with {top} and {files}")
     parser.add_argument("--timeout", type=int, default=1800)

@@ -15,6 +15,9 @@ BENCH = "scan_shift_tb"
 CHAIN_COUNT = 16
 EXTRA_CYCLES = 64
 SHIFT_INPUTS = {"test_mode": 1, "scan_en": 1, "rst_core_n": 1, "rst_pkt_n": 1, "presetn": 1}
+SPARE_FLOP = re.compile(r"spare_\d{3}_flop")
+SPARE_INPUTS = ("D", "SI", "SE", "CLK")
+TIE_OUTPUTS = (("TIELO", "L"), ("TIEHI", "H"))
 
 
 def kind_of(master):
@@ -83,6 +86,64 @@ def trace_chain(netlist, index, used):
             net = netlist.net(target, "Q")
         if net is None:
             raise ValueError("chain %d: %s has no output net" % (index, target))
+
+
+def is_port(netlist, net):
+    return re.sub(r"\[\d+\]$", "", net) in netlist.ports
+
+
+def tied(netlist, net):
+    if net is None or is_port(netlist, net):
+        return False
+    return any(netlist.master(name).startswith(prefix) and pin == output
+               for name, pin in netlist.loads.get(net, []) for prefix, output in TIE_OUTPUTS)
+
+
+# None for an unused spare flop, else what it is used for
+def spare_use(netlist, name):
+    output = netlist.net(name, "QN")
+    if output is not None:
+        if is_port(netlist, output):
+            return "QN drives port %s" % output
+        loads = [load for load in netlist.loads.get(output, []) if load != (name, "QN")]
+        if loads:
+            return "QN drives %s.%s" % loads[0]
+    for pin in SPARE_INPUTS:
+        if not tied(netlist, netlist.net(name, pin)):
+            return "%s is not tied" % pin
+    return None
+
+
+def trace_chains(netlist):
+    width = netlist.ports.get("scan_in", (None, 0))[1]
+    if width != CHAIN_COUNT or netlist.ports.get("scan_out", (None, 0))[1] != CHAIN_COUNT:
+        raise ValueError("scan_in and scan_out are not %d bits wide" % CHAIN_COUNT)
+    used = set()
+    chains = []
+    for index in range(CHAIN_COUNT):
+        chains.append(trace_chain(netlist, index, used))
+    for index, chain in enumerate(chains):
+        print("chain %2d: %d flops, %d lockup latches, %s" % (
+            index, chain["flops"], chain["latches"], "inverts" if chain["inverts"] else "does not invert"))
+
+    # flops on no chain
+    # An unused spare flop stays off the chains until a fix stitches it in,
+    # while a used one would escape the shift, so it fails like any other.
+    scan_flops = {name for name, (master, pins) in netlist.instances.items() if kind_of(master) == "flop"}
+    spares = []
+    used_spares = []
+    others = []
+    for name in sorted(scan_flops - used):
+        if not SPARE_FLOP.fullmatch(name):
+            others.append("scan flop %s lies on no chain" % name)
+            continue
+        use = spare_use(netlist, name)
+        if use is None:
+            spares.append(name)
+        else:
+            used_spares.append("spare flop %s is used (%s) and lies on no chain" % (name, use))
+    faults = used_spares + others
+    return chains, spares, faults
 
 
 def write_bench(path, netlist, chains, cycles):
@@ -170,21 +231,12 @@ def main():
 
     # chains from the netlist
     netlist = Netlist(options.netlist, TOP)
-    width = netlist.ports.get("scan_in", (None, 0))[1]
-    if width != CHAIN_COUNT or netlist.ports.get("scan_out", (None, 0))[1] != CHAIN_COUNT:
-        return False, "scan_in and scan_out are not %d bits wide" % CHAIN_COUNT
-    used = set()
-    chains = []
-    for index in range(CHAIN_COUNT):
-        chains.append(trace_chain(netlist, index, used))
-    scan_flops = {name for name, (master, pins) in netlist.instances.items() if kind_of(master) == "flop"}
-    off_chain = scan_flops - used
+    chains, spares, faults = trace_chains(netlist)
     lengths = [chain["flops"] for chain in chains]
-    for index, chain in enumerate(chains):
-        print("chain %2d: %d flops, %d lockup latches, %s" % (
-            index, chain["flops"], chain["latches"], "inverts" if chain["inverts"] else "does not invert"))
-    if off_chain:
-        return False, "%d scan flops lie on no chain, for example %s" % (len(off_chain), sorted(off_chain)[0])
+    if faults:
+        print("\n".join(faults))
+        more = len(faults) - 1
+        return False, faults[0] + (", and %d more flop%s on no chain" % (more, "s" if more > 1 else "") if more else "")
 
     # shift simulation
     os.makedirs(options.work, exist_ok=True)
@@ -225,8 +277,8 @@ def main():
         print("\n".join(faults))
         return False, faults[0] + (" and %d more faults" % (len(faults) - 1) if len(faults) > 1 else "")
     latches = sum(chain["latches"] for chain in chains)
-    return True, "%d chains of %d to %d flops, %d lockup latches, at least %d bits checked on each" % (
-        CHAIN_COUNT, min(lengths), max(lengths), latches, EXTRA_CYCLES)
+    return True, "%d chains of %d to %d flops, %d lockup latches, at least %d bits checked on each, %d unused spare flops off the chains" % (
+        CHAIN_COUNT, min(lengths), max(lengths), latches, EXTRA_CYCLES, len(spares))
 
 
 if __name__ == "__main__":
