@@ -75,7 +75,7 @@ puts "eco1: term from decode $decode_net and load $load_net"
 
 # true inputs take an AND, complemented ones a NOR
 set term [new_cell eco1_id_term [expr {$load_polarity ? "AND2x2_ASAP7_75t_R" : "NOR2x1_ASAP7_75t_R"}]]
-set term_net [odb::dbNet_create $block eco1_id_term]
+set term_net [odb::dbNet_create $block eco1_id_term_out]
 [$term findITerm A] connect [$block findNet $decode_net]
 [$term findITerm B] connect [$block findNet $load_net]
 [$term findITerm Y] connect $term_net
@@ -116,8 +116,9 @@ place_near_point eco1_id_term [expr {$x / $unit}] [expr {$y / $unit}]
 
 # spare groups
 # Groups stand on a square grid over the standard-cell rows, at a pitch that
-# gives them about 1% of the standard-cell area. Each group's tie-low cell
-# ties every input, and outputs are left open.
+# gives them about 1% of the standard-cell area. Each group's tie cells tie
+# its inputs, low or high as eco/spare_group.csv gives, and outputs are left
+# open.
 set spare_share 0.01
 set spare_group {}
 set file [open eco/spare_group.csv]
@@ -126,7 +127,7 @@ foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
 }
 close $file
 set group_area 0.0
-foreach {kind master count} $spare_group {
+foreach {kind master count tie} $spare_group {
     set cell [$db findMaster $master]
     set group_area [expr {$group_area + $count * [$cell getWidth] * [$cell getHeight]}]
 }
@@ -151,15 +152,17 @@ for {set y [expr {[$core yMin] / double($unit) + $pitch / 2}]} {$y < [$core yMax
     for {set x [expr {[$core xMin] / double($unit) + $pitch / 2}]} {$x < [$core xMax] / double($unit)} {set x [expr {$x + $pitch}]} {
         if {[inside_macro_halo $x $y]} continue
         set prefix [format "spare_%03d" $group]
-        set low [odb::dbNet_create $block ${prefix}_low]
-        foreach {kind master count} $spare_group {
+        set tie_nets [dict create low [odb::dbNet_create $block ${prefix}_low] high [odb::dbNet_create $block ${prefix}_high]]
+        foreach {kind master count tie} $spare_group {
             for {set index 0} {$index < $count} {incr index} {
                 set name ${prefix}_$kind[expr {$count > 1 ? "_$index" : ""}]
                 set inst [new_cell $name $master]
                 foreach term [$inst getITerms] {
                     if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
-                    if {[$term isInputSignal] || $kind eq "tielo"} {
-                        $term connect $low
+                    if {[$term isInputSignal]} {
+                        $term connect [dict get $tie_nets $tie]
+                    } elseif {$kind in {tielo tiehi}} {
+                        $term connect [dict get $tie_nets [expr {$kind eq "tielo" ? "low" : "high"}]]
                     }
                 }
                 place_near_point $name $x $y

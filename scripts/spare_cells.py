@@ -18,31 +18,38 @@ COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)", re.S)
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(N|S|E|W|FN|FS|FE|FW)\b")
 ROTATED = ("E", "W", "FE", "FW")
 REGIONS = ("west", "centre", "east")
+TIES = ("low", "high")
+TIE_PINS = {"low": "L", "high": "H"}
 
 
 def read_group(path):
     with open(path, newline="") as source:
         rows = list(csv.reader(source))
-    if not rows or [field.strip() for field in rows[0]] != ["kind", "master", "count"]:
-        raise ValueError("%s does not begin with kind,master,count" % path)
+    if not rows or [field.strip() for field in rows[0]] != ["kind", "master", "count", "tie"]:
+        raise ValueError("%s does not begin with kind,master,count,tie" % path)
     members = {}
     for number, row in enumerate(rows[1:], 2):
         if not row:
             continue
         fields = [field.strip() for field in row]
-        if len(fields) != 3 or not re.fullmatch(r"[a-z]\w*", fields[0]) or not re.fullmatch(r"\S+", fields[1]) \
-                or not re.fullmatch(r"[1-9]\d*", fields[2]):
+        if len(fields) != 4 or not re.fullmatch(r"[a-z]\w*", fields[0]) or not re.fullmatch(r"\S+", fields[1]) \
+                or not re.fullmatch(r"[1-9]\d*", fields[2]) or fields[3] not in TIES + ("-",):
             raise ValueError("%s:%d: unparsed line %s" % (path, number, ",".join(row)))
-        kind, master, count = fields[0], fields[1], int(fields[2])
+        kind, master, count, tie = fields[0], fields[1], int(fields[2]), fields[3]
+        if (tie == "-") != master.startswith(("TIEHI", "TIELO")):
+            raise ValueError("%s:%d: only tie cells have no tie level" % (path, number))
         suffixes = [kind] if count == 1 else ["%s_%d" % (kind, index) for index in range(count)]
         for suffix in suffixes:
             if suffix in members:
                 raise ValueError("%s:%d: %s appears twice" % (path, number, suffix))
-            members[suffix] = master
-    low_drivers = [suffix for suffix, master in members.items() if master.startswith("TIELO")]
-    if len(low_drivers) != 1:
-        raise ValueError("%s must hold exactly one TIELO cell, not %d" % (path, len(low_drivers)))
-    return members, low_drivers[0]
+            members[suffix] = (master, tie)
+    drivers = {}
+    for level, prefix in (("low", "TIELO"), ("high", "TIEHI")):
+        found = [suffix for suffix, (master, tie) in members.items() if master.startswith(prefix)]
+        if len(found) != 1:
+            raise ValueError("%s must hold exactly one %s cell, not %d" % (path, prefix, len(found)))
+        drivers[level] = found[0]
+    return members, drivers
 
 
 # Tcl divides two integers to an integer, so the same rule is kept here.
@@ -176,7 +183,7 @@ def region_of(x, edges):
 
 
 def main(options):
-    members, low_driver = read_group(options.group)
+    members, drivers = read_group(options.group)
     settings = read_settings(options.settings)
     platform = settings["platform"]
     lefs = [os.path.join(platform, path) for path in CELL_LEFS] + \
@@ -215,9 +222,9 @@ def main(options):
     # composition and connections
     for number in numbers:
         group = groups[number]
-        low = "spare_%s_low" % number
-        expected_low = set()
-        for suffix, master in members.items():
+        tie_nets = {level: "spare_%s_%s" % (number, level) for level in TIES}
+        expected = {level: set() for level in TIES}
+        for suffix, (master, tie) in members.items():
             name = group.get(suffix)
             if name is None:
                 faults.append("group %s has no spare_%s_%s" % (number, number, suffix))
@@ -234,18 +241,21 @@ def main(options):
             for pin in sorted(netlist.instances[name][1]):
                 if pin not in pins:
                     faults.append("%s has no pin %s" % (name, pin))
+            driven = [level for level, driver in drivers.items() if driver == suffix]
             for pin, direction in sorted(pins.items()):
                 net = netlist.net(name, pin)
                 if direction == "INPUT":
-                    expected_low.add((name, pin))
+                    expected[tie].add((name, pin))
                     if net is None:
                         faults.append("input %s.%s is open" % (name, pin))
-                    elif net != low:
+                    elif net != tie_nets[tie]:
                         where = "on functional net" if functional(net) else "on net"
-                        faults.append("input %s.%s is %s %s, not %s" % (name, pin, where, net, low))
-                elif direction == "OUTPUT" and suffix == low_driver and pin == "L":
-                    if net != low:
-                        faults.append("%s.L drives %s, not %s" % (name, net, low))
+                        faults.append("input %s.%s is %s %s, not %s" % (name, pin, where, net, tie_nets[tie]))
+                elif direction == "OUTPUT" and driven and pin == TIE_PINS[driven[0]]:
+                    level = driven[0]
+                    expected[level].add((name, pin))
+                    if net != tie_nets[level]:
+                        faults.append("%s.%s drives %s, not %s" % (name, pin, net, tie_nets[level]))
                 elif direction == "OUTPUT" and net is not None:
                     loads = [load for load in netlist.loads.get(net, []) if load != (name, pin)]
                     if is_port(net):
@@ -253,12 +263,11 @@ def main(options):
                     elif loads:
                         where = "functional net" if functional(net) else "net"
                         faults.append("output %s.%s drives %s on %s %s" % (name, pin, "%s.%s" % loads[0], where, net))
-        if is_port(low):
-            faults.append("%s is a port" % low)
-        driver = group.get(low_driver)
-        expected_low.add((driver, "L"))
-        for name, pin in sorted(set(netlist.loads.get(low, [])) - expected_low):
-            faults.append("%s reaches %s.%s" % (low, name, pin))
+        for level, net in tie_nets.items():
+            if is_port(net):
+                faults.append("%s is a port" % net)
+            for name, pin in sorted(set(netlist.loads.get(net, [])) - expected[level]):
+                faults.append("%s reaches %s.%s" % (net, name, pin))
 
     # placement
     core = (die[0] + settings["core_margin"] * units, die[2] - settings["core_margin"] * units)
@@ -357,7 +366,7 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="Spare-cell groups of an ECO layout: composition, ties, placement and reach.")
     parser.add_argument("netlist")
     parser.add_argument("def_file", metavar="DEF")
-    parser.add_argument("--group", required=True, help="CSV of kind, master and count of one group")
+    parser.add_argument("--group", required=True, help="CSV of kind, master, count and tie level of one group")
     parser.add_argument("--settings", required=True, help="flow settings with the core margin, halo and regions")
     parser.add_argument("--reach", type=float, required=True, help="largest distance in um from a logic cell to a group centre")
     options = parser.parse_args()
