@@ -15,6 +15,7 @@ CELL = (201, 1)
 MACRO = (201, 0)
 MACRO_NAME = (202, 0)
 PIN_MARK = (203, 0)
+MARKED = (204, 0)
 
 # cells that say nothing about the placement
 PHYSICAL_ONLY = re.compile(r"(FILLER|TAPCELL|DECAP)")
@@ -72,9 +73,10 @@ def short_name(instance):
     return " ".join(parts[-2:])
 
 
-def mark_cells(layout, top, sizes, macros):
+def mark_cells(layout, top, sizes, macros, marked=None):
     """Outlines of the placed cells and macros, and the macros' names."""
     cells = top.shapes(layout.layer(*CELL))
+    highlighted = top.shapes(layout.layer(*MARKED))
     boxes = top.shapes(layout.layer(*MACRO))
     names = top.shapes(layout.layer(*MACRO_NAME))
     for instance in top.each_inst():
@@ -84,7 +86,10 @@ def mark_cells(layout, top, sizes, macros):
         width, height = sizes[name]
         box = instance.trans * db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
         if name not in macros:
-            cells.insert(box)
+            if marked and marked.match(instance.property(1) or ""):
+                highlighted.insert(box)
+            else:
+                cells.insert(box)
             continue
         boxes.insert(box)
         label = short_name(instance.property(1) or name)
@@ -130,6 +135,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF file, technology first")
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--routing", action="store_true", help="draw the signal wiring in full")
+    parser.add_argument("--mark", help="draw the cells whose instance names match this expression in red")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="draw only this box, in um")
     parser.add_argument("def_file")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -139,7 +147,7 @@ def main():
     die = top.bbox()
     pin_size = die.width() * layout.dbu / 60
     sizes, blocks = read_lef_sizes(arguments.lef)
-    mark_cells(layout, top, sizes, blocks)
+    mark_cells(layout, top, sizes, blocks, re.compile(arguments.mark) if arguments.mark else None)
     mark_pins(layout, top, die, pin_size)
 
     view = lay.LayoutView()
@@ -166,14 +174,17 @@ def main():
         for metal in (5, 7):
             style(view, (100 + metal, 0), 0x8050a0, 0x8050a0, dotted)
         style(view, (107, 1), 0xf4b0b0, 0xf4b0b0, solid)
+    style(view, MARKED, 0xd02020, 0xd02020, solid)
     style(view, DIE, 0x404040, 0x404040, hollow, width=1)
     style(view, PIN_MARK, 0x007a30, 0x007a30, solid)
     style(view, MACRO_NAME, 0x000000, 0x000000, solid)
 
     view.max_hier()
-    height = round(arguments.width * die.height() / die.width())
-    view.save_image_with_options(arguments.output, arguments.width, height, 0, 2, 0,
-                                 die.to_dtype(layout.dbu), False)
+    area = die.to_dtype(layout.dbu)
+    if arguments.window:
+        area = db.DBox(*arguments.window)
+    height = round(arguments.width * area.height() / area.width())
+    view.save_image_with_options(arguments.output, arguments.width, height, 0, 2, 0, area, False)
 
 
 if __name__ == "__main__":
