@@ -82,7 +82,7 @@ them are ignored.
 ====== ================== ====== ========= ==================================================
 offset name               access default   fields
 ====== ================== ====== ========= ==================================================
-0x0000 ID                 RO     D0FEC001  block identification
+0x0000 ID                 RO     D0FEC131  31:12 block code D0FEC, 11:8 major release, 7:4 minor, 3:0 ECO number
 0x0004 STATUS             RO     0         0: core reset seen since the last read (cleared by presetn)
 0x0008 KES_CONFIG         RO     param     4:0 KES_PE_COUNT
 0x0010 LINE_ENABLE        RW     0         15:0 one bit a line
@@ -104,6 +104,11 @@ offset name               access default   fields
 0x010C CODEWORD(l)        RW     0x00FF    7:0 length N, 12:8 check bytes R
 0x4000 BIT_TABLE          RW     none      see below
 ====== ================== ====== ========= ==================================================
+
+The ID reads D0FEC131 from release 1.3.1 on. Releases 1.0 to 1.3 read
+D0FEC001 in both grades, so a block that reads D0FEC001 can be any of them.
+A write to a read-only register changes nothing and completes without
+apb_pslverr, with apb_prdata zero like every write.
 
 RC registers clear when read. The per-line registers of line l are at
 0x0100 + 0x10 l. The bit table covers 0x4000 to 0x7FFC: the word at
