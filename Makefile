@@ -168,7 +168,16 @@ $(FINAL).png: $(BUILD)/final.odb scripts/layout_picture.py
 $(FINAL).routing.png: $(BUILD)/final.odb scripts/layout_picture.py
 	$(call run_logged,python3 scripts/layout_picture.py --routing --width $(PICTURE_WIDTH) $(addprefix --lef ,$(GDS_LEFS)) $(FINAL).def $@,$(BUILD)/picture_routing.log)
 
+# An ECO level has no placement stage of its own, and its picture marks the
+# ECO's gates and spare cells in red.
+$(FINAL).eco.png: $(BUILD)/final.odb scripts/layout_picture.py
+	$(call run_logged,python3 scripts/layout_picture.py --width $(PICTURE_WIDTH) --mark '^(spare|eco1)_' $(addprefix --lef ,$(GDS_LEFS)) $(FINAL).def $@,$(BUILD)/picture_eco.log)
+
+ifneq ($(ECO),1)
 picture: $(BUILD)/place_repair.png $(FINAL).png $(FINAL).routing.png
+else
+picture: $(FINAL).png $(FINAL).routing.png $(FINAL).eco.png
+endif
 
 # checks on the placed design
 equivalence: $(BUILD)/place_repair.odb
