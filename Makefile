@@ -221,11 +221,13 @@ SIGNOFF_FLAGS_ECO = --record
 SIGNOFF_FLAGS = $(if $(filter 1,$(ECO)),$(SIGNOFF_FLAGS_ECO),$(SIGNOFF_FLAGS_BASE))
 SIGNOFF_OUT = build/signoff/$(LEVEL)
 .PHONY: signoff-level
-signoff-level: final views gds
+signoff-level: final views gds synth eco-copy
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # every level: each grade's base, then its ECO level on that rebuilt base
+# The levels run one after another, since an ECO level's make also checks
+# its base's stages, and two makes on one build folder race on its stamps.
 signoff:
 	@failed=0; for grade in 800 1g; do \
 		$(MAKE) --no-print-directory signoff-level GRADE=$$grade ECO= || failed=1; \
