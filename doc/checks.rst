@@ -4,13 +4,14 @@ Own sign-off checks
 The sign-off command measures timing, the testbench, equivalence, the layout
 and the power grid. Six short checks of the project cover the targets that it
 does not measure: the scan chains, unknown control outputs after reset, the
-clock tree figures at both corners, and the shares of hold buffers and SLVT
-cells. Each prints one line ``CHECK name PASS figure`` or ``CHECK name FAIL
+clock tree figures at both corners, the shares of hold buffers and SLVT
+cells, and the pins against the pin plan. An ECO level (``ECO=1``) adds a
+seventh, the spare-cell check. Each prints one line ``CHECK name PASS figure`` or ``CHECK name FAIL
 figure`` and exits non-zero on a failure. A check that can't run fails: a
 missing file, an unparsed line, a crash, a time-out or a run that prints no
 result line is a failure, never a pass.
 
-``make own-checks`` runs all six and fails if any fails. ``make signoff`` runs
+``make own-checks`` runs them all and fails if any fails. ``make signoff`` runs
 them after the sign-off command, also when that command fails. Each check has
 its own target, listed below. The checks read what the flow has built and
 build nothing themselves. Their logs are kept in ``build/duxbury_fec/checks``.
@@ -28,6 +29,10 @@ target                    check           input (make variable)                 
                                           skew schedule
 ``make cell-shares``      cell_shares     placed or routed DEF (``SHARES_DEF``)   hold buffers under 8% of standard-cell
                                                                                   area, SLVT at most 35% of cells
+``make pin-plan``         pin_plan        LEF abstract, ``flow/pin_plan.csv``     all 893 signal pins on the plan's layer
+                                                                                  and shape, and no other signal pin
+``make spare-cells``      spare_cells     ECO level's final netlist and DEF,      see Spare cells below
+(``ECO=1``)                               ``eco/spare_group.csv``
 ========================= =============== ======================================= ==========================================
 
 Until the routed views exist, ``SCAN_NETLIST`` and ``SHARES_DEF`` name the
@@ -43,7 +48,11 @@ scan_in port, through the scan input and inverted output of every SDFH flop,
 through lockup latches and through the buffers and inverters that repair may
 have added, to its scan_out port. A chain that ends, forks, meets a flop twice
 or leaves on another chain's port fails the check, as does a scan flop that
-lies on no chain. The chain lengths and polarities found this way set the
+lies on no chain. The one exception is an unused spare flop of an ECO
+(``spare_NNN_flop``, its QN open and its data, scan and clock inputs tied by a
+tie cell), which is counted and accepted off the chains. A spare flop that
+is used and lies on no chain fails by name, so a later fix that uses one must
+stitch it into a chain. The chain lengths and polarities found this way set the
 expected values of the simulation.
 
 The simulator then runs the netlist in shift mode (test_mode and scan_en high,
@@ -70,6 +79,9 @@ Seen to fail:
   instead of 573, with 42 wrong bits.
 * The scan input of the same flop was left open. The trace stopped with
   "chain 0 ends after 7 flops".
+* In a copy of release 1.3.1's 800 MHz netlist, spare_000_flop drove a spare
+  inverter: "spare flop spare_000_flop is used (QN drives
+  spare_000_inv_0.A) and lies on no chain".
 * A simulator command that fails stopped the check with the simulator's exit
   status, and one that exits at once with "the simulation did not finish".
 
@@ -224,3 +236,37 @@ and it fails a listed item that no longer misses. Release 1.2 listed the startin
 utilization of both grades (runs/utilization.rst, where the seen-to-fail
 cases of the list are also recorded); release 1.3 meets it in both, and the
 list is empty (runs/area_recovery.rst).
+
+Pin plan
+--------
+
+``python3 scripts/pin_plan.py --check flow/pin_plan.csv LEF`` compares every
+signal pin of a layout's abstract with the pin plan: the same layer and the
+same rectangle to 0.5 nm, and no pin outside the plan. It passes with
+"893 of 893". On release 1.3's 800 MHz abstract with apb_paddr[2] moved
+down by 0.5 um it failed with "892 of 893 pins where the plan puts them".
+
+Spare cells
+-----------
+
+``scripts/spare_cells.py`` finds the spare groups of an ECO layout by name
+(``spare_NNN_KIND``, numbered from 000 without gaps) and checks that:
+
+* every group has exactly the cells of ``eco/spare_group.csv``, with those
+  masters in both the netlist and the DEF;
+* every input is on the group's ``spare_NNN_low`` or ``spare_NNN_high`` net,
+  as the table gives, each driven by the group's TIELO or TIEHI and reaching
+  no other pin, and no tie net is a port;
+* every other output is open, or on a net with no load;
+* no spare cell lies inside a macro or its halo;
+* every column of the floorplan holds a group;
+* every logic cell lies within the reach (``SPARE_REACH``, 32 um along the
+  routing axes) of a group's centre.
+
+On release 1.3's layout it fails with no groups. On a copy of release
+1.3.1's 800 MHz netlist with one NAND2 input moved onto the read-load net it
+failed with "input spare_000_nand2.A is on functional net _040739_, not
+spare_000_high". On small test layouts, written while every input was tied
+low, it failed for a group input on a functional net, an output that drives
+a load, a missing member, a wrong master, a cell inside a macro halo, a
+column without a group and a logic cell out of reach.

@@ -189,3 +189,42 @@ only free horizontal layer over it, and a trial global route overflowed on
 29,862 tracks. With the regions and the stitch order fixed, 55 and 25 nets
 cross the two macros, global routing has no overflow and M6 use fell from 38%
 to 11%. The runs are recorded in the congestion record of runs/.
+
+Spare cells
+-----------
+
+From release 1.3.1 the layout of each grade holds 88 spare-cell groups, so
+that a later fix can be made in the metal layers alone. A group is one
+NAND2x1, one NOR2x1, two INVx1, one AO21x1, one OA21x2, one XOR2x2, one SDFHx1
+scan flop and a TIEHI and a TIELO cell, all RVT (``eco/spare_group.csv``),
+3.94 um of row and 1.064 um2. The group's TIELO ties every input low and its
+TIEHI ties the NAND2's inputs high. Outputs are left open. The gates and tie
+cells are dont_touch. The flop is not, because a dont_touch flop stops the
+tree builder. It stays off the scan chains until it is used, and a fix that
+uses it must also stitch it into a chain.
+
+=================== ==================== =========================================
+quantity            value                derivation
+=================== ==================== =========================================
+spare area          about 1%             of the 9,006 um2 of standard cells that
+                                         the start layout of 800 MHz places
+                                         (9,020 um2 at 1.0 GHz), 90 um2
+groups wanted       85                   90 um2 / 1.064 um2
+standard-cell rows  22,508 um2           the rows left after they are cut 2 um
+                                         from every macro
+pitch               16.27 um             (22,508 / 85) ^ 0.5
+groups placed       88                   grid points at (i + 0.5, j + 0.5)
+                                         pitches from the core's lower left
+                                         corner, less those inside a macro or
+                                         its halo
+reach               32 um                two pitches along the routing axes,
+                                         from any logic cell to a group's centre
+=================== ==================== =========================================
+
+Each group is placed in the free sites nearest to its grid point, so its ten
+cells lie within a few rows of it. The columns hold 34 groups (west), 26
+(centre, with the deinterleaver channel) and 28 (east). A logic cell is at
+most 28.3 um from a group centre at 800 MHz and 28.2 um at 1.0 GHz, a port
+buffer in the north-east corner in both. The spare check of ``make
+own-checks ECO=1`` counts the groups by column, checks their ties, open
+outputs, halos and reach, and fails otherwise.

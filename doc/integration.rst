@@ -25,6 +25,14 @@ grade), and ``make`` builds them with the layout. A single file is built by
 its path, for example ``make build/duxbury_fec/final/duxbury_fec.typical.lib``.
 The file names below are the same in both folders.
 
+Release 1.3.1 is the first ECO on each grade's release 1.3 layout (levels
+``duxbury_fec_eco1`` and ``duxbury_fec_1g_eco1``). Its views are built the
+same way with ``ECO=1`` (``make views gds ECO=1``, ``make views gds ECO=1
+GRADE=1g``) under ``build/duxbury_fec_eco1/final`` and
+``build/duxbury_fec_1g_eco1/final``, with the same names. They replace the
+release 1.3 views of the grade: the outline, every pin, the macros and the
+clock trees are unchanged, and the ID register reads D0FEC131.
+
 =========================== ========================================= ==============
 view                        file in the grade's final folder          make command
 =========================== ========================================= ==============
