@@ -26,6 +26,7 @@ source $build_dir/eco1_objects.tcl
 
 remove_fillers
 set start_cells [$block getInsts]
+set start_nets [$block getNets]
 puts "eco1: [llength $start_cells] start cells without the fillers"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
@@ -175,6 +176,29 @@ for {set y [expr {[$core yMin] / double($unit) + $pitch / 2}]} {$y < [$core yMax
     }
 }
 puts "eco1: $group spare groups"
+
+# slew and load of the new nets
+# The term net spans the three registers, up to 160 um apart. Only new cells
+# may be sized or buffered, so every start cell and net is held with
+# dont_touch while the repair runs on the placement's wire estimate, and let
+# go after it. The slew margin is the flow's.
+estimate_parasitics -placement
+set_max_transition 290 [current_design]
+set held_cells [lmap inst $start_cells {$inst isDoNotTouch}]
+set held_nets [lmap net $start_nets {$net isDoNotTouch}]
+foreach inst $start_cells {
+    $inst setDoNotTouch 1
+}
+foreach net $start_nets {
+    $net setDoNotTouch 1
+}
+repair_design
+foreach inst $start_cells flag $held_cells {
+    $inst setDoNotTouch $flag
+}
+foreach net $start_nets flag $held_nets {
+    $net setDoNotTouch $flag
+}
 
 # legalize the new cells alone
 set held {}

@@ -37,7 +37,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the term gate and three OR gates, and 88 groups of 10 spare cells
+# the term gate and three OR gates, and 88 groups of 10 spare cells; the
+# slew repair only sized the term gate up
 [[goal]]
 figure = "cells_added"
 min = 884

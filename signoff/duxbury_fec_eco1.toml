@@ -37,11 +37,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the term gate and three OR gates, and 88 groups of 10 spare cells
+# the term gate, three OR gates and two buffers that the slew repair put on
+# the term net, and 88 groups of 10 spare cells
 [[goal]]
 figure = "cells_added"
-min = 884
-max = 884
+min = 886
+max = 886
 
 [[goal]]
 figure = "eco_nets_rerouted"
