@@ -5,8 +5,9 @@ Runs 1 to 12 lay out the netlist of 49,575 cells (KES_PE_COUNT 10), runs
 13 to 16 the RTL after the constellation change (53,009 cells with
 KES_PE_COUNT 10 in run 13, 52,890 with 9 from run 14), runs 17 and 18 the
 RTL of release 1.1 (52,701 cells), runs 19 to 25 the 1.0 GHz grade and
-the RTL of release 1.2 (runs 19 and 20 the release 1.1 RTL at 1000 ps), and
-runs 28 to 37 the area recovery of release 1.3. Setup is
+the RTL of release 1.2 (runs 19 and 20 the release 1.1 RTL at 1000 ps),
+runs 28 to 37 the area recovery of release 1.3, and runs 38 to 41 the first
+ECO (release 1.3.1). Setup is
 taken at the slow corner and hold at the slow and the fast corner, both for
 clk_core, the clock with the least slack. Trial global routes time ideal
 clocks on the global routes. The flow's stages time propagated clocks, with
@@ -91,7 +92,23 @@ run change                               stage reached     setup WNS setup TNS h
 37  2b75d90 at 800 MHz with synthesis    final             +53 ps    0         +9 ps     0            0            22,864  area_recovery
     effort high: the same netlist and
     routed DEF as run 32
+38  first ECO on run 32's layout, an     final (ECO)       +53 ps    0         +9 ps     0            0            22,958  eco1
+    and-or gate per read-data bit,
+    800 MHz
+39  the same on run 33's layout,         final (ECO)       -24 ps    -0.05 ns  +8 ps     0            0            22,972  eco1
+    1.0 GHz; -9 ps with the gates at
+    SLVT
+40  release 1.3.1, 800 MHz: shared       SIGNOFF PASS,     +53 ps    0         +9 ps     0            0            22,958  eco1
+    term gate, slew repair of the new    release run
+    nets; fresh clone of dc03b35
+41  release 1.3.1, 1.0 GHz, the same     SIGNOFF PASS,     +39 ps    0         +8 ps     0            0            22,972  eco1
+                                         release run
 === ==================================== ================= ========= ========= ========= ============ ============ ======= ==================
+
+Runs 38 to 41 are ECOs on the routed layouts of runs 32 and 33, rebuilt by
+make, and record the layout tool's timing at the end of the ECO stage
+(runs/eco1.rst). Their routes changed only on the nets that the ECO touched,
+and their area includes the 88 spare groups.
 
 Run 4's setup figures are from before the repair on the global routes, after
 which 20 gcell edges overflowed. Run 5 was judged by the crowding marks of a
