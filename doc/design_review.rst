@@ -369,3 +369,78 @@ the plan was changed for each.
        resets to 0) became ``slice_pair[5:0]``, the same entry in every
        cycle; the hold and order registers are untouched. The locked
        bench's hold_order and apb_collisions runs pass in runs 32 and 33
+
+Review of the first ECO plan
+----------------------------
+
+The plan of release 1.3.1, which puts the release into the ID register by an
+ECO on release 1.3's routed layouts and leaves spare cells for the next fix,
+was read against its limits, release 1.3's RTL, testbench, Makefile, flow and
+own checks, and the sign-off command's notes on the frozen, equivalence, lock
+and record checks, before the first script was written. Four faults were
+found and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - An OR of the bare ID decode onto read-data bits 4, 5 and 8 breaks
+       writes and idle cycles. response_data loads zero on a write and holds
+       outside DECODE, and decoded_word[0] is not reset and stays set after
+       an ID access, so a write to 0x0000 would return 0x00000130 and an
+       idle cycle after an ID read would set the bits. The bench never
+       wrote the ID, so bench and gate simulation would pass.
+     - serious
+     - The added term is the ID decode ANDed with the read load (DECODE of
+       a read to a valid address), made once and ORed into each bit's next
+       state. The ECO's testbench writes the ID one idle cycle after an ID
+       read and checks the zero response.
+     - equiv and rtl on both ECO netlists in runs 40 and 41; the patched
+       bench's ID write, which fails an RTL copy with the bare decode
+       ("apb_prdata 00000130 is not zero on a write or an error"), while the
+       bench without the write passes it (runs/eco1.rst)
+   * - E2
+     - Nothing proved that the ECO starts from the released layout. make
+       signoff passed --record, which writes runs/signoff.csv without
+       comparing, and a comparison allows 2% of the period and the area
+       (about 25 ps and 177 um2), so a drifted rebuild would overwrite
+       release 1.3's rows and the ECO would start on it.
+     - serious
+     - The base levels are signed off without --record, and the ECO stage
+       refuses to start unless the rebuilt final DEF and netlist have the
+       checksums of runs 32 and 33 (``eco/start_800.sha256``,
+       ``eco/start_1g.sha256``).
+     - the refusal, seen on a DEF with one changed line; the base levels'
+       record check in runs 40 and 41
+   * - E3
+     - A frozen except list that names the added gates fails: placement
+       compares only start cells, no kept item lists added gates, and the
+       check fails an except entry that matches no change.
+     - serious
+     - except lists only the spare flops, which the clock_tree item counts
+       as added sinks, with the reason.
+     - the frozen check of each ECO level in runs 40 and 41 (88 changes
+       allowed under clock_tree, 0 cells moved, removed or resized)
+   * - E4
+     - Scan-less spare flops would break full scan at the next fix
+       unnoticed: the scan shift check counted only scan flops, so a used
+       plain spare flop on a clk_core leaf and on no chain would pass every
+       check.
+     - serious
+     - The spare flops are SDFHx1 scan flops with their scan inputs tied.
+       The scan check accepts an unused spare flop by name and fails a used
+       one that is on no chain.
+     - the scan shift check on both ECO layouts (88 unused spare flops off
+       the chains); a copy of the 800 MHz ECO netlist in which one spare
+       flop drives a spare inverter fails it ("spare flop spare_000_flop is
+       used (QN drives spare_000_inv_0.A) and lies on no chain")
+
+The review also found that the four-state reset simulation read design.json,
+which would have simulated the unpatched RTL for an ECO level. It now reads
+each level's own design JSON.

@@ -201,6 +201,36 @@ pins, idle RAM enables, the bit packer's FIFO bookkeeping and reset values
 that are written before use); no reason was worked out for each of them, and
 the testbench is locked, so they are not answered with tests here.
 
+The first ECO (release 1.3.1)
+-----------------------------
+
+The ECO levels run the same checks on the patched copies that ``make
+eco-copy`` writes: rtl/config_regs.sv with the ID D0FEC131, and the
+testbench with the expected ID and a write to the read-only ID one idle
+pclk cycle after an ID read, whose zero response the bench's APB master
+checks like every write's. The base testbench stays locked and unchanged.
+The patched testbench fails every run on the unpatched RTL ("register 0000
+reads d0fec001, expected d0fec131") and on an RTL copy with the bare ID
+decode ORed onto read-data bits 4, 5 and 8 ("apb_prdata 00000130 is not zero
+on a write or an error"), which the testbench with the expected ID alone
+passed.
+
+Release 1.3.1's release runs 40 (800 MHz) and 41 (1.0 GHz) ran the patched
+testbench on the patched RTL and on each ECO netlist (gate simulation), with
+every run passing at 1000 pairs and 937 and 916 bytes per kcycle. Coverage
+reached 99.6% of lines and 98.5% of branches, and the mutants 29 of 30 and
+19 of 20 in both, one more of each draw proved equivalent. The two survivors
+are release 1.3's in the bit packer, listed in tb/pending. The equivalence
+check proved each edited netlist equal to the patched copy's synthesis
+register by register, and the rtl check proved it equal to the patched RTL,
+with 10 and 74 of 30,528 compare points resting on random cycles
+(runs/eco1.rst).
+
+CI runs the 800 MHz ECO configuration's lock, design and bench checks on
+every landing, after the function checks of the base. The RTL is one for
+both grades, so the 1.0 GHz ECO configuration's function checks run only in
+its sign-off.
+
 Not checked
 -----------
 
