@@ -346,3 +346,4 @@ in the same clone after the recording run:
 ::
 
     SIGNOFF PASS duxbury_fec_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS duxbury_fec_1g_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
