@@ -147,9 +147,11 @@ in runs 26 and 27, and no port can observe either:
   so the changed value reaches no register that any output depends on. It
   survived the release 1.1 and release 1.2 draws too.
 * Number 97 (control) lets a step without real bits write the bit packer's
-  FIFO (``step_real`` stuck at 1). Such a write covers at most four free slots
-  at the write pointer, which the next real step writes again before they are
-  read.
+  FIFO (``step_real`` stuck at 1). Such a write covers at most four slots at
+  the write pointer, which does not move. The FIFO is written only at an
+  advance, which needs pack_room, registered from an occupancy of 16 or less,
+  so at most 20 entries are unread at that edge and the four slots are free.
+  The next real step writes them again before they are read.
 
 Mutants on the lines that release 1.3 changed
 ---------------------------------------------
