@@ -1,6 +1,6 @@
 --- a/tb/duxbury_fec_tb.sv
 +++ b/tb/duxbury_fec_tb.sv
-@@ -1565,7 +1565,7 @@
+@@ -1683,7 +1683,7 @@
            apb_read(ID_ADDR, id);
          end
        join
@@ -9,7 +9,7 @@
          fail($sformatf("first read after presetn gives ID %h", id));
        apb_read(INJECT_LO_ADDR, data);
        if (data !== 32'h100 + round && data !== ((round == 0) ? 32'h0 : 32'h100 + round - 1))
-@@ -2125,7 +2125,11 @@
+@@ -2341,7 +2341,11 @@
      check_encoder();
      check_mapper();
      reset_all();
