@@ -111,12 +111,42 @@ settings when the read of a codeword starts.
 Read side
 ---------
 
-A round-robin pointer chooses among the lines with a readable codeword, and
-it moves past the line chosen. The choice is made a cycle ahead, so the next
-codeword starts in the cycle after the last byte of the one before is
-issued, and codewords follow each other without a gap. A line that has just
-started a codeword is left out of the choice for two cycles, while its
-readable flag catches up with its new codeword base.
+The next line to read is a registered round-robin choice. In every cycle
+pick_line takes the first line at or after pick_pointer, in ascending order
+modulo 16, whose readable flag is set, leaving out the line started in that
+cycle and the line started in the cycle before, while their readable flags
+catch up with their new codeword bases. A start happens when the engine is
+free, or in the cycle in which it issues the last byte of its codeword, and
+takes the pick_line registered in the cycle before, so codewords follow each
+other without a gap. Each start moves pick_pointer to the line after the one
+started.
+
+A codeword of two bytes or more keeps the engine for at least two cycles, so
+the choice for the next start is made after pick_pointer has moved, and the
+next line is the first line after the line last started that has a readable
+codeword, that line itself last. A one-byte codeword (N = 1) lets the next
+start follow in the very next cycle. Its choice was made in the cycle of the
+one-byte codeword's start, from pick_pointer as the start before that one left
+it. While no readable flag changes between the two choices, both give the
+same line. With lines 0 to 3 at N = 1, four readable codewords each and
+pick_pointer at 0, the lines start in the order 0, 1, 2, 3, 0, 1, 2, 3 in
+consecutive cycles (run record order_and_mutants). A line whose flag rises in
+the cycle of the second choice and lies between the old pointer and the line
+just started is taken ahead of lines waiting after that line. The ports can't
+show that cycle, so the specification (Byte output) calls the order free for a
+codeword that starts right after a one-byte codeword.
+
+The bounds of the specification follow from the distance d from the pointer
+to a waiting line M, which is at most 15. A start of another line, chosen
+while M's flag is set, takes a line between the pointer and M, so the pointer
+that it leaves is nearer to M. With fresh choices d falls with every start,
+so at most 15 other codewords start before M. A start right after a one-byte
+codeword uses the pointer of one start earlier, so the larger of the last two
+distances falls at least every second start, and at most 30 other codewords
+start before M.
+
+After a core reset pick_pointer is 0. A packet-side reset does not reach the
+choice.
 
 The read engine issues one byte a cycle. It walks the codeword by row and
 column: byte k is in row floor(k / I) and column j = k mod I. Within a row the

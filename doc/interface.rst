@@ -143,6 +143,46 @@ that same symbol. A held pair keeps tone_ready low for every line, so the
 rewrite (up to 256 writes, about 10 us at the APB rate) must end before the
 line's next symbol is due.
 
+Codeword order
+--------------
+
+Each line's codewords leave in order. Between lines, codewords leave in the
+order in which the deinterleaver starts to read them, by a registered
+round-robin choice (specification, Byte output). A codeword is readable once
+its span is written, and its line's readable flag rises two cycles after that
+write. In every clk_core cycle the choice is the first line at or after the
+pointer, in ascending order modulo 16, with its readable flag set, leaving
+out the line started in that cycle and the line started in the cycle before.
+A start takes the choice made in the cycle before it and moves the pointer
+to the line after the one started.
+
+=============================== ============================================================
+case                            order seen at byte output
+=============================== ============================================================
+codewords of two bytes or more  the first line after the line of the last codeword that has
+                                a readable codeword, that line itself last. A line with a
+                                readable codeword waits behind at most 15 codewords of other
+                                lines.
+codeword after a one-byte       free. The start can follow in the next cycle and take the
+codeword (N = 1)                choice made from the pointer as it stood before the previous
+                                start, which reads a line whose flag rose in that cycle
+                                ahead of lines waiting after the one just started. A line
+                                with a readable codeword waits behind at most 30 codewords
+                                of other lines.
+after a clk_core reset          the pointer is at line 0. Codewords chosen before the reset
+                                are lost, apart from a partly sent one, which the abort beat
+                                closes.
+after a clk_pkt reset alone     the pointer and the choice are kept. Whole codewords in
+                                out_fifo are emptied, the one being written into it is
+                                dropped (LOST_CODEWORDS), and those chosen after it leave in
+                                the order chosen.
+=============================== ============================================================
+
+The order is not fixed by the order in which codewords complete. Which lines
+are readable when a choice is made depends on the read engine's progress,
+which byte_tready holds back, so a host that needs the order between lines
+must use byte_tuser[3:0].
+
 Collisions
 ----------
 

@@ -124,7 +124,12 @@ bytes outside byte_tkeep              Written as zero in expect.hex. The specifi
                                       kept bytes.
 order of codewords                    Codewords are listed in the order in which their last
                                       needed byte is decoded, lines in ascending order on a
-                                      tie. Only the order within a line is checked.
+                                      tie. This is not the block's order between lines, which
+                                      is a registered round-robin choice (specification, Byte
+                                      output). The testbench compares each line's codewords
+                                      with the listing in order, and checks the order between
+                                      lines by the specification's rule in its own traffic
+                                      (testbench, Order between lines).
 ===================================== ========================================================
 
 Self-checks

@@ -488,9 +488,46 @@ Byte output
 Each codeword's data bytes go out in order, four to a beat, the first in bits
 7:0. byte_tkeep marks the valid bytes of the last beat (contiguous from bit 0),
 byte_tlast is set on the last beat, and byte_tuser holds the line (bits 3:0),
-the uncorrectable flag (bit 4) and the abort flag (bit 5). The order of
-codewords between lines is the order in which they complete in the
-deinterleaver.
+the uncorrectable flag (bit 4) and the abort flag (bit 5).
+
+Codewords of different lines leave in the order in which the deinterleaver
+starts to read them. A codeword is readable once its span is written
+(Deinterleaver), and its line's readable flag rises two cycles after the
+write of the word that completes the span. The choice of the next line is
+registered. In every clk_core cycle the deinterleaver chooses the first line
+at or after a pointer, in ascending order modulo 16, whose readable flag is
+set, leaving out the line started in that cycle and the line started in the
+cycle before. A start takes the choice made in the cycle before it, and each
+start moves the pointer to the line after the one started.
+
+When starts are two or more cycles apart, which holds for every codeword of
+two bytes or more, the next line is the first line after the line last chosen
+that has a readable codeword, and the line last chosen itself comes last. A
+line with a readable codeword then waits behind at most 15 codewords of other
+lines, counted from the first choice that sees its readable flag.
+
+A one-byte codeword (N = 1) lets the next start follow in the very next
+cycle. That start takes a choice made from the pointer as it stood before the
+previous start, with the two lines last started left out. While no readable
+flag changes between the two choices this is still the line after the one
+last started. With lines 0 to 3 at N = 1, four readable codewords each and the
+pointer at 0, the lines start in the order 0, 1, 2, 3, 0, 1, 2, 3. A line
+whose flag rises in the cycle of the second choice, between the old pointer
+and the line just started, is read ahead of lines that were waiting after
+that line. The cycle in which a flag rises can't be seen at the ports, so the
+order between lines is free for a codeword that starts right after a one-byte
+codeword. A line with a readable codeword then waits behind at most 30
+codewords of other lines, counted in the same way.
+
+After a clk_core reset the pointer is at line 0, so the first codeword read is
+one of the lowest-numbered line with a readable codeword. Codewords chosen
+before the reset are lost with the core's pipelines, apart from the one that
+is partly sent, which is closed by the abort beat. A clk_pkt reset alone
+leaves the pointer and the choice as they are. The whole codewords in
+out_fifo are emptied, the codeword being written into it is dropped and
+counted in LOST_CODEWORDS, and the codewords chosen after it (in the
+Reed-Solomon decoder, the read queue and the read engine) leave after the
+reset in the order in which they were chosen.
 
 Rates
 -----
