@@ -213,12 +213,10 @@ classes:
 
 # Sign-off of one level: the sign-off command in the level's own folder, then
 # the own checks, which run even when the command fails, and the target fails
-# if either did. The base levels are compared with their rows of
-# runs/signoff.csv, and only the ECO levels record.
+# if either did. Every level is compared with its rows of runs/signoff.csv;
+# RECORD=1 renews the rows of the levels that it runs.
 SIGNOFF_JOBS = 10
-SIGNOFF_FLAGS_BASE =
-SIGNOFF_FLAGS_ECO = --record
-SIGNOFF_FLAGS = $(if $(filter 1,$(ECO)),$(SIGNOFF_FLAGS_ECO),$(SIGNOFF_FLAGS_BASE))
+SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_OUT = build/signoff/$(LEVEL)
 .PHONY: signoff-level
 signoff-level: final views gds synth eco-copy
