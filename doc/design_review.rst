@@ -444,3 +444,64 @@ found and the plan was changed for each.
 The review also found that the four-state reset simulation read design.json,
 which would have simulated the unpatched RTL for an ECO level. It now reads
 each level's own design JSON.
+
+Review of the specification and testbench revision plan
+--------------------------------------------------------
+
+The plan to state the order of codewords between lines as the RTL makes it,
+check it at the ports and answer every survivor of seven mutant draws was
+read against release 1.3.1's RTL (the deinterleaver's choice, read engine and
+output queue), testbench, design JSON, CI and ECO files, before the
+testbench was changed. Two faults and one wrong statement were found, and
+the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The plan's rule (the first readable line after the line last chosen)
+       is not the RTL's when a start follows a one-byte codeword in the next
+       cycle, since the choice is registered a cycle ahead and that start
+       takes a choice made from the older pointer. A check written from the
+       plain rule would fail on the released RTL, and its bound of 15
+       codewords of other lines would not hold. The review's cycle model also
+       predicted 1, 0, 2, 1, 3, 2, 0, 3 for lines 0 to 3 at N = 1 with four
+       readable codewords each; the RTL run gave 0, 1, 2, 3, 0, 1, 2, 3, and
+       departs from round robin only when a readable flag rises between the
+       two choices.
+     - serious
+     - The documents state the registered choice, plain round robin when
+       starts are two or more cycles apart, and the order free for a codeword
+       that starts right after a one-byte codeword, with a bound of 30. The
+       testbench's order check leaves the line of such a codeword unchecked.
+     - the N = 1 run on the RTL (run record order_and_mutants); the order
+       check in the backpressure run on the RTL and every netlist; the
+       pointer mutant (seed 5, number 97) caught
+   * - V2
+     - A new check in the workload run would move the recorded power. The
+       power figure and the IR-drop analysis take their activity from that
+       run, and a few microseconds of held traffic would fail the base levels'
+       record check with no layout change.
+     - serious
+     - The workload run's stimulus stays exactly as it was, and power and IR
+       drop are among the figures that must not move.
+     - the record check of all four levels in ``make signoff``
+   * - V3
+     - The start checksums were attributed to the wrong runs. They hold
+       release 1.3's base DEF and netlist (runs 32 and 33), so renewing them
+       from the ECO runs 40 and 41 would make the ECO stage refuse every
+       rebuild.
+     - serious
+     - The start checksum files stay unchanged, and only the ECO outputs must
+       match runs 40 and 41.
+     - the ECO stage starting in ``make signoff`` from a fresh clone
+
+The review also set the testbench's total time as a limit, since the twelve
+runs read close to 40 s beside CI's other chains.
+

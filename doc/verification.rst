@@ -180,28 +180,67 @@ rtl/rs_decoder.sv               1         caught
 =============================== ========= ======================================
 
 The runs that caught them were hold_order, close_metrics,
-one_data_byte, rs_errors, apb_collisions, workload and backpressure. The two
-survivors are listed in ``tb/pending`` with their reasons:
+one_data_byte, rs_errors, apb_collisions, workload and backpressure. The
+survivors among them were rtl/acs.sv line 23 (seed 3), bit 11 of the
+difference in ``below()``, which reads bit 15 alone, and rtl/deinterleaver.sv
+line 436 (seed 5), the round-robin pointer that never moves. The first
+stands as a survivor with its reason in ``tb/pending``, since the command's
+proof did not end within its minute. The order check below now catches the
+second.
 
-* rtl/acs.sv line 23 (seed 3): bit 11 of the difference in ``below()``
-  stuck at 0. ``below()`` returns ``16'(a - b) >= 32768``, which reads bit
-  15 alone, so no output can change; the command's proof did not end within
-  its minute, so it stands as a survivor rather than as proved.
-* rtl/deinterleaver.sv line 436 (seed 5): the round-robin pointer never
-  moves, so the lowest readable line from line 0 is always read first. The
-  ports show it in the order of codewords between lines that are readable at
-  once, but the locked testbench checks each line's codewords in order and
-  not the order between lines, and the rates do not move.
+Over the six draws the testbench of release 1.3 caught 154 of 180 mutants
+of the first kind and 102 of 120 in control logic, and the draws of seeds 3
+and 5 fell below the first bar (23 and 25 of 30).
 
-The six draws as a whole judge the locked testbench on all of the RTL. Over
-them it caught 154 of 180 mutants of the first kind and 102 of 120 in
-control logic (bars 26 of 30 and 14 of 20 in each draw); the draws of seeds
-3 and 5 fell below the first bar (23 and 25 of 30) and passed only the
-second. Their other survivors lie on lines that release 1.3 did not change
-(among them the SECDED decoder's flip compare, the clock muxes' test_mode
-pins, idle RAM enables, the bit packer's FIFO bookkeeping and reset values
-that are written before use); no reason was worked out for each of them, and
-the testbench is locked, so they are not answered with tests here.
+Order between lines
+-------------------
+
+The backpressure run checks the order of codewords between lines at the
+byte port by the rule of the specification (Byte output). Line 2 fills the
+output path while byte_tready is low, so that every codeword chosen before
+the hold is of line 2, and five lines at N = 1, 2, 20, 60 and 63 (one with
+I = 7 and D = 8) are completed behind it. After the leading codewords of
+line 2, each codeword must come from the next line in round-robin order
+that still holds a readable codeword, and the line of a codeword that
+follows a one-byte codeword is left free, as the specification leaves it.
+The check fails at once on the pointer mutant (seed 5, number 97):
+"order: codeword of line 0 after line 2, expected line 11". The vector
+cases are compared line by line only, since the model's listing does not
+follow the block's order between lines (:doc:`model`).
+
+Survivors of the seven draws
+----------------------------
+
+Every survivor of the default draw and of the draws with seeds 1 to 6 (46
+in all) has an answer, listed with its draw, number, line and change in the
+run record order_and_mutants. Twenty are caught by checks added to existing
+runs, each seen caught in a rerun of its draw (runs 43 to 49):
+
+* constellations: a read of LINE_ENABLE before CONFIG_ERROR, a drained line
+  retired and set up again with nothing leaving, symbols with every
+  coordinate 31 units toward zero with RS_CORRECTED at zero, short symbols
+  of lines alone in the pipeline whose LINE_BUSY bits must fall, a line
+  enabled again from an empty residue, and a 2-pair symbol sent into the idle
+  block;
+* rs_errors: single-bit SECDED injections in five data bits with
+  RS_CORRECTED at zero, SECDED_DOUBLE read after a double-bit injection, an
+  N = 255 line at R = 16 with the first error of each codeword in its last
+  check byte, and RS_CORRECTED read just before the first correction;
+* reset_pkt: rst_pkt_n held low from the first pair, and LOST_CODEWORDS
+  read after a pulse at a drained output;
+* backpressure: the order check.
+
+Seventeen survivors have a written reason that no output can change, with
+the RTL lines, and three fall under the sign-off command's set-aside rule
+(reads that no output uses, a RAM's pins while idle). Six stay open: two
+that change only the byte path's timing in the deinterleaver and one that
+lengthens the key-equation solver for R up to 8 (no run checks port timing
+to the cycle), two in the clock muxes' test inputs, which act only with
+test_mode high or scan_clk running, and one extra partial-word write whose
+effect at the ports was not worked out. All of these are in ``tb/pending``.
+After the revision the draws catch 29, 29, 28, 26, 28, 27 and 27 of 30 and
+19, 19, 19, 20, 19, 17 and 17 of 20 (default, then seeds 1 to 6), so every
+draw passes both bars.
 
 The first ECO (release 1.3.1)
 -----------------------------
@@ -210,7 +249,7 @@ The ECO levels run the same checks on the patched copies that ``make
 eco-copy`` writes: rtl/config_regs.sv with the ID D0FEC131, and the
 testbench with the expected ID and a write to the read-only ID one idle
 pclk cycle after an ID read, whose zero response the bench's APB master
-checks like every write's. The base testbench stays locked and unchanged.
+checks like every write's. Release 1.3.1 left the base testbench unchanged.
 The patched testbench fails every run on the unpatched RTL ("register 0000
 reads d0fec001, expected d0fec131") and on an RTL copy with the bare ID
 decode ORed onto read-data bits 4, 5 and 8 ("apb_prdata 00000130 is not zero
