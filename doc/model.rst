@@ -132,6 +132,13 @@ order of codewords                    Codewords are listed in the order in which
                                       (testbench, Order between lines).
 ===================================== ========================================================
 
+The deinterleaver's choice of the next line has a model of its own,
+``model/line_order.py``, a cycle model of the registered choice and the read
+engine's starts. It prints the order of lines 0 to 3 at N = 1, the departure
+from round robin after a one-byte codeword that the deinterleaver document
+gives, and the longest wait behind other lines over random cases, and fails
+when the order or a bound of the specification (Byte output) is not met.
+
 Self-checks
 -----------
 
