@@ -6,8 +6,9 @@ Runs 1 to 12 lay out the netlist of 49,575 cells (KES_PE_COUNT 10), runs
 KES_PE_COUNT 10 in run 13, 52,890 with 9 from run 14), runs 17 and 18 the
 RTL of release 1.1 (52,701 cells), runs 19 to 25 the 1.0 GHz grade and
 the RTL of release 1.2 (runs 19 and 20 the release 1.1 RTL at 1000 ps),
-runs 28 to 37 the area recovery of release 1.3, and runs 38 to 41 the first
-ECO (release 1.3.1). Setup is
+runs 28 to 37 the area recovery of release 1.3, runs 38 to 41 the first
+ECO (release 1.3.1), and runs 42 to 53 the revision of release 1.3.1's
+specification and testbench. Setup is
 taken at the slow corner and hold at the slow and the fast corner, both for
 clk_core, the clock with the least slack. Trial global routes time ideal
 clocks on the global routes. The flow's stages time propagated clocks, with
@@ -103,7 +104,31 @@ run change                               stage reached     setup WNS setup TNS h
     nets; fresh clone of dc03b35
 41  release 1.3.1, 1.0 GHz, the same     SIGNOFF PASS,     +39 ps    0         +8 ps     0            0            22,972  eco1
                                          release run
+42  lines 0 to 3 at N = 1 on the RTL,    N = 1 run         -         -         -         -            -            -       order_and_mutants
+    a probe in a copy of the testbench
+43  default mutant draw, revised         mutants 29/30,    -         -         -         -            -            -       order_and_mutants
+    testbench (52bcbd4)                  19/20
+44  the same, seed 1                     29/30, 19/20      -         -         -         -            -            -       order_and_mutants
+45  the same, seed 2                     28/30, 19/20      -         -         -         -            -            -       order_and_mutants
+46  the same, seed 3                     26/30, 20/20      -         -         -         -            -            -       order_and_mutants
+47  the same, seed 4                     28/30, 19/20      -         -         -         -            -            -       order_and_mutants
+48  the same, seed 5                     27/30, 17/20      -         -         -         -            -            -       order_and_mutants
+49  the same, seed 6                     27/30, 17/20      -         -         -         -            -            -       order_and_mutants
+50  release 1.3, 800 MHz, by make        SIGNOFF PASS      +53 ps    0         +9 ps     0            0            22,864  order_and_mutants
+    signoff-level from a fresh clone
+    of dd709c4
+51  release 1.3.1, 800 MHz, the same     SIGNOFF PASS      +53 ps    0         +9 ps     0            0            22,958  order_and_mutants
+    clone after run 50
+52  release 1.3, 1.0 GHz, as run 50      SIGNOFF PASS      +39 ps    0         +8 ps     0            0            22,878  order_and_mutants
+53  release 1.3.1, 1.0 GHz, as run 51    SIGNOFF PASS      +39 ps    0         +8 ps     0            0            22,972  order_and_mutants
 === ==================================== ================= ========= ========= ========= ============ ============ ======= ==================
+
+Runs 42 to 53 revise the specification and the testbench of release 1.3.1
+and change no layout (runs/order_and_mutants.rst). Run 42 is a probe run on
+the RTL, runs 43 to 49 are the sign-off command's mutant check alone, and
+runs 50 to 53 sign off release 1.3's and release 1.3.1's layouts again,
+rebuilt by make with the same final DEF and netlist as runs 32, 33, 40 and
+41, so their layout columns repeat those runs'.
 
 Runs 38 to 41 are ECOs on the routed layouts of runs 32 and 33, rebuilt by
 make, and record the layout tool's timing at the end of the ECO stage
