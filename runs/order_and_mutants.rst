@@ -285,6 +285,11 @@ simulation 3,998 s and 3,036 s, mutants 4,991 s and 3,635 s at 800 MHz, base
 and ECO), so they are not comparable to the second. Coverage did not move,
 because the points left uncovered are the same.
 
+CI, with its three chains, passed all ten steps in 743 s on a clean clone
+of commit 2aae738 with an empty HOME, against 702 s for nine steps on
+commit 6d21118. The function chain took 494 s and the ECO level's checks
+78 s.
+
 Not checked
 -----------
 
