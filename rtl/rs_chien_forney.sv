@@ -8,6 +8,7 @@ module rs_chien_forney (
   input  logic [71:0]  locator,
   input  logic [127:0] auxiliary,
   input  logic [7:0]   locator_scale,
+  input  logic [4:0]   locator_length,
   input  logic         locator_overflow,
   output logic         scanning,
   output logic         scan_last,
@@ -269,7 +270,7 @@ module rs_chien_forney (
   logic [7:0] entry_value [STACKS][DEPTH];
   logic [3:0] entry_count [STACKS];
   logic [3:0] stack_degree [STACKS];
-  logic       stack_overflow [STACKS];
+  logic       stack_rejected [STACKS];
 
   logic [7:0] top_position;
   logic [7:0] top_value;
@@ -304,7 +305,7 @@ module rs_chien_forney (
     always_ff @(posedge clk) begin
       if (start && start_stack == 2'(s)) begin
         stack_degree[s] <= start_degree;
-        stack_overflow[s] <= locator_overflow;
+        stack_rejected[s] <= locator_overflow || {1'b0, start_degree} != locator_length;
       end
     end
 
@@ -324,7 +325,7 @@ module rs_chien_forney (
       end
     end
 
-    assign stack_failed[s] = stack_overflow[s] || entry_count[s] != stack_degree[s];
+    assign stack_failed[s] = stack_rejected[s] || entry_count[s] != stack_degree[s];
     assign stack_corrects[s] = !stack_failed[s] && entry_count[s] != 4'd0;
   end
 

@@ -154,6 +154,7 @@ module rs_decoder #(
   logic [71:0]    locator;
   logic [127:0]   auxiliary;
   logic [7:0]     locator_scale;
+  logic [4:0]     locator_length;
   logic           locator_overflow;
 
   assign kes_done = kes_full && !kes_busy;
@@ -178,6 +179,7 @@ module rs_decoder #(
     .locator          (locator),
     .auxiliary        (auxiliary),
     .locator_scale    (locator_scale),
+    .locator_length   (locator_length),
     .locator_overflow (locator_overflow)
   );
 
@@ -242,6 +244,7 @@ module rs_decoder #(
     .locator          (locator),
     .auxiliary        (auxiliary),
     .locator_scale    (locator_scale),
+    .locator_length   (locator_length),
     .locator_overflow (locator_overflow),
     .scanning         (chien_scanning),
     .scan_last        (chien_scan_last),

@@ -10,6 +10,7 @@ module rs_kes #(
   output logic [71:0]  locator,
   output logic [127:0] auxiliary,
   output logic [7:0]   locator_scale,
+  output logic [4:0]   locator_length,
   output logic         locator_overflow
 );
 
@@ -160,5 +161,11 @@ module rs_kes #(
   end
 
   assign locator_scale = gamma;
+
+  // the register length L, since order ends at 2T - 2L
+  logic [5:0] twice_length;
+
+  assign twice_length = {1'b0, span} - order;
+  assign locator_length = twice_length[5:1];
 
 endmodule
