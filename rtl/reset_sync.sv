@@ -34,7 +34,9 @@ module reset_sync (
     late_second <= late_first;
   end
 
-  assign reset_now_n = second | test_mode;
+  // the gates stay shut until the logic has been reset, since a pulse that
+  // holds no clock edge reaches the late stages only after the capture stages
+  assign reset_now_n = (second & late_second) | test_mode;
   assign reset_n = late_second | test_mode;
 
 endmodule
