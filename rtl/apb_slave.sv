@@ -33,7 +33,6 @@ module apb_slave (
   logic        acknowledge_sync;
   logic        core_in_reset_sync;
   logic        core_in_reset_last;
-  logic        doomed;
   logic        pready_hold;
   logic        pslverr_hold;
   logic        reset_seen;
@@ -57,9 +56,10 @@ module apb_slave (
   assign handshake_reset = ~(reset_now_n & reset_n);
 
   assign access = apb_psel & apb_penable & ~pready_hold;
-  assign start = apb_psel & ~pready_hold & ~doomed & ~core_in_reset_sync & (state == IDLE);
-  assign answer = access & (state == WAITING) & acknowledge_sync & ~core_in_reset_sync;
-  assign refuse = access & (doomed | core_in_reset_sync);
+  // a request sent to the core always waits for the core's own answer
+  assign start = apb_psel & ~pready_hold & ~core_in_reset_sync & (state == IDLE);
+  assign answer = access & (state == WAITING) & acknowledge_sync;
+  assign refuse = access & (state == IDLE) & core_in_reset_sync;
   assign status_read = (request_address == STATUS_WORD) & ~request_write;
 
   // request to the core
@@ -68,7 +68,7 @@ module apb_slave (
       request <= 1'b0;
     end else if (start) begin
       request <= 1'b1;
-    end else if (answer | core_in_reset_sync) begin
+    end else if (answer) begin
       request <= 1'b0;
     end
   end
@@ -94,7 +94,6 @@ module apb_slave (
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       state <= RELEASE;
-      doomed <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -103,10 +102,7 @@ module apb_slave (
           end
         end
         WAITING: begin
-          if (core_in_reset_sync) begin
-            state <= RELEASE;
-            doomed <= 1'b1;
-          end else if (answer) begin
+          if (answer) begin
             state <= RELEASE;
           end
         end
@@ -116,9 +112,6 @@ module apb_slave (
           end
         end
       endcase
-      if (refuse) begin
-        doomed <= 1'b0;
-      end
     end
   end
 

@@ -1,7 +1,6 @@
 module bit_table (
     input  logic        clk_core,
     input  logic        reset_n,
-    input  logic        reset_now_n,
     input  logic        lookup,
     input  logic [7:0]  lookup_address,
     input  logic [5:0]  lookup_entry,
@@ -55,8 +54,10 @@ module bit_table (
     assign table_busy = (state == READ) || (state == MODIFY);
     assign write = (state == MODIFY) && bt_write;
     assign address = table_busy ? {bt_word[11:8], bt_word[6:3]} : lookup_address;
-    assign enable[0] = reset_now_n && (lookup || (table_busy && !tone && ((state == READ) || bt_write)));
-    assign enable[1] = reset_now_n && (lookup || (table_busy && tone && ((state == READ) || bt_write)));
+    // the enables follow the synchronous reset, so a core reset never cuts one
+    // inside the macro's setup and hold window and every row is kept
+    assign enable[0] = reset_n && (lookup || (table_busy && !tone && ((state == READ) || bt_write)));
+    assign enable[1] = reset_n && (lookup || (table_busy && tone && ((state == READ) || bt_write)));
 
     assign old_word = tone ? read_data[1] : read_data[0];
 
@@ -94,7 +95,7 @@ module bit_table (
             looked_up <= 1'b0;
             size_hold <= '0;
         end else begin
-            looked_up <= lookup && reset_now_n;
+            looked_up <= lookup;
             size_hold <= sizes;
         end
     end

@@ -90,9 +90,12 @@ module config_regs #(
   status_t     status_next;
   logic        request_sync;
   logic        reset_ack_sync;
-  logic        armed;
   logic        handshake_reset;
+  logic        status_clear;
   logic        start;
+  logic        finished;
+  logic        overtaken;
+  logic        effective;
   logic [13:0] held_address;
   logic        held_write;
   logic [31:0] held_data;
@@ -166,7 +169,8 @@ module config_regs #(
   end
 
   // request handshake
-  assign start = (state == IDLE) & request_sync & armed & ((status == QUIET) | (status == LOWERED));
+  assign status_clear = (status == QUIET) | (status == LOWERED);
+  assign start = (state == IDLE) & request_sync & ~acknowledge & status_clear;
 
   always_ff @(posedge clk_core) begin
     if (start) begin
@@ -286,30 +290,34 @@ module config_regs #(
 
   assign read_clear = (state == DECODE) & ~held_write;
 
+  // answers
+  // A request that the synchronous reset overtakes, or that arrives while the
+  // core counts as in reset, is answered here. It keeps its result when the
+  // access has already taken effect (a read or a failed write decoded, or a
+  // table access done), and is refused otherwise, so the answer always tells
+  // whether the access took effect.
+  assign finished = reset_n & request_sync & ((state == FINISH) | ((state == TABLE) & bt_done));
+  assign overtaken = request_sync & ~acknowledge & (~reset_n | ((state == IDLE) & ~status_clear));
+  assign effective = ((state == FINISH) & ~(held_write & ~response_error)) | ((state == TABLE) & bt_done);
+
   // access sequence
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       state <= IDLE;
-      armed <= 1'b0;
       write_strobe <= 1'b0;
       bt_request <= 1'b0;
-      response_error <= 1'b0;
     end else begin
       write_strobe <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
             state <= SELECT;
-            armed <= 1'b0;
-          end else if (!request_sync) begin
-            armed <= 1'b1;
           end
         end
         SELECT: begin
           state <= DECODE;
         end
         DECODE: begin
-          response_error <= write_error;
           if (decoded_table & ~write_error) begin
             state <= TABLE;
             bt_request <= 1'b1;
@@ -330,30 +338,30 @@ module config_regs #(
         default: begin
           if (!request_sync) begin
             state <= IDLE;
-            armed <= 1'b1;
           end
         end
       endcase
     end
   end
 
+  // the answer is not reset, so it reaches pclk unchanged whatever the core reset does
   always_ff @(posedge clk_core) begin
-    if ((state == DECODE) & (held_write | write_error)) begin
+    if (overtaken & ~effective) begin
+      response_error <= 1'b1;
       response_data <= '0;
-    end else if (state == DECODE) begin
-      response_data <= read_value;
+    end else if (reset_n & (state == DECODE)) begin
+      response_error <= write_error;
+      response_data <= (held_write | write_error) ? '0 : read_value;
     end else if ((state == TABLE) & bt_done) begin
       response_data <= held_write ? 32'b0 : bt_read_data;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (handshake_reset) begin
+    if (!request_sync) begin
       acknowledge <= 1'b0;
-    end else if ((state == FINISH) | ((state == TABLE) & bt_done)) begin
+    end else if (finished | overtaken) begin
       acknowledge <= 1'b1;
-    end else if ((state == DONE) & ~request_sync) begin
-      acknowledge <= 1'b0;
     end
   end
 

@@ -80,7 +80,6 @@ module trellis_front (
     bit_table table_lookup (
         .clk_core(clk_core),
         .reset_n(reset_n),
-        .reset_now_n(reset_now_n),
         .lookup(lookup),
         .lookup_address(lookup_address),
         .lookup_entry(lookup_entry),
