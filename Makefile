@@ -11,15 +11,6 @@ $(error GRADE is 800 or 1g)
 endif
 DESIGN_JSON = $(DESIGN_JSON_$(GRADE))
 
-# ECO=1 builds the grade's first ECO level (release 1.3.1) on the grade's
-# final database, in its own build folder. Its RTL and testbench are the
-# patched copies under build/eco1, which its design JSON names.
-ECO =
-BASE_LEVEL := $(LEVEL)
-ifeq ($(ECO),1)
-LEVEL := $(LEVEL)_eco1
-DESIGN_JSON := designs/$(LEVEL).json
-endif
 GRADE_SETTINGS = flow/grade_$(GRADE).tcl
 
 DESIGN = duxbury_fec
@@ -43,24 +34,8 @@ run_logged = $(1) > $(2) 2>&1 || (tail -n 40 $(2); exit 1)
 .PHONY: all synth floorplan place cts route final gds views ci-flow equivalence early floorplan-check cases unit-area paths classes signoff signoff-layout picture FORCE
 all: final views gds picture
 
-# patched copies for the ECO levels
-# A copy is rewritten only when its content changes.
-ECO_COPY = build/eco1
-ECO_PATCHED = $(ECO_COPY)/rtl/config_regs.sv $(ECO_COPY)/tb/duxbury_fec_tb.sv
-patched_copy = mkdir -p $(@D) && cp $(1) $@.new && patch --quiet --no-backup-if-mismatch $@.new $(2) && \
-	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
-
-$(ECO_COPY)/rtl/config_regs.sv: FORCE
-	@$(call patched_copy,rtl/config_regs.sv,eco/config_regs.patch)
-
-$(ECO_COPY)/tb/duxbury_fec_tb.sv: FORCE
-	@$(call patched_copy,tb/duxbury_fec_tb.sv,eco/testbench.patch)
-
-.PHONY: eco-copy
-eco-copy: $(ECO_PATCHED)
-
 # synthesis
-$(BUILD)/synth.sum: $(filter $(ECO_COPY)/%,$(RTL_FILES)) FORCE
+$(BUILD)/synth.sum: FORCE
 	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) $(GRADE_SETTINGS) tools/synthesis.tcl tools/tools.mk constraints/func.sdc)
 
 $(NETLIST): $(BUILD)/synth.sum
@@ -81,7 +56,6 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	$$(call run_logged,BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) $(LAYOUT) flow/$(1).tcl,$(BUILD)/$(1).log)
 endef
 
-ifneq ($(ECO),1)
 $(eval $(call stage,floorplan,$(NETLIST)))
 $(eval $(call stage,macros,$(BUILD)/floorplan.odb))
 $(eval $(call stage,pins,$(BUILD)/macros.odb flow/pin_plan.csv))
@@ -95,9 +69,6 @@ $(eval $(call stage,global_route,$(BUILD)/cts.odb))
 $(eval $(call stage,detail_route,$(BUILD)/global_route.odb))
 $(eval $(call stage,eco,$(BUILD)/detail_route.odb constraints/shift.sdc))
 $(eval $(call stage,fill,$(BUILD)/eco.odb))
-else
-include eco/eco1.mk
-endif
 $(eval $(call stage,final,$(BUILD)/fill.odb))
 
 # A name in the constraints that matches nothing is only a warning to the
@@ -168,16 +139,7 @@ $(FINAL).png: $(BUILD)/final.odb scripts/layout_picture.py
 $(FINAL).routing.png: $(BUILD)/final.odb scripts/layout_picture.py
 	$(call run_logged,python3 scripts/layout_picture.py --routing --width $(PICTURE_WIDTH) $(addprefix --lef ,$(GDS_LEFS)) $(FINAL).def $@,$(BUILD)/picture_routing.log)
 
-# An ECO level has no placement stage of its own, and its picture marks the
-# ECO's gates and spare cells in red.
-$(FINAL).eco.png: $(BUILD)/final.odb scripts/layout_picture.py
-	$(call run_logged,python3 scripts/layout_picture.py --width $(PICTURE_WIDTH) --mark '^(spare|eco1)_' $(addprefix --lef ,$(GDS_LEFS)) $(FINAL).def $@,$(BUILD)/picture_eco.log)
-
-ifneq ($(ECO),1)
 picture: $(BUILD)/place_repair.png $(FINAL).png $(FINAL).routing.png
-else
-picture: $(FINAL).png $(FINAL).routing.png $(FINAL).eco.png
-endif
 
 # checks on the placed design
 equivalence: $(BUILD)/place_repair.odb
@@ -219,17 +181,14 @@ SIGNOFF_JOBS = 10
 SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_OUT = build/signoff/$(LEVEL)
 .PHONY: signoff-level
-signoff-level: final views gds synth eco-copy
+signoff-level: final views gds synth
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# every level: each grade's base, then its ECO level on that rebuilt base
-# The levels run one after another, since an ECO level's make also checks
-# its base's stages, and two makes on one build folder race on its stamps.
+# both grades, one after another
 signoff:
 	@failed=0; for grade in 800 1g; do \
-		$(MAKE) --no-print-directory signoff-level GRADE=$$grade ECO= || failed=1; \
-		$(MAKE) --no-print-directory signoff-level GRADE=$$grade ECO=1 || failed=1; \
+		$(MAKE) --no-print-directory signoff-level GRADE=$$grade || failed=1; \
 	done; exit $$failed
 
 # own sign-off checks, for targets that the sign-off command does not measure
@@ -242,7 +201,7 @@ SHARES_DEF = $(FINAL).def
 SHARES_LEFS = $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
 CHECKS = $(BUILD)/checks
-OWN_CHECKS = scan-shift reset-x-rtl reset-x-synth clocks-ss clocks-ff cell-shares pin-plan $(if $(filter 1,$(ECO)),spare-cells)
+OWN_CHECKS = scan-shift reset-x-rtl reset-x-synth clocks-ss clocks-ff cell-shares pin-plan
 
 # A check passes only on its own PASS line and a zero exit, so a run that
 # stops early or prints nothing fails.
@@ -272,13 +231,5 @@ cell-shares:
 # every signal pin of the abstract where the pin plan puts it
 pin-plan:
 	@$(call own_check,pin_plan,python3 scripts/pin_plan.py --check flow/pin_plan.csv $(FINAL).lef)
-
-# spare-cell groups of an ECO layout, by region, with their inputs tied and
-# their outputs open, and every logic cell within two grid pitches of a
-# group, measured along the routing axes
-SPARE_REACH = 32
-spare-cells:
-	@$(call own_check,spare_cells,python3 scripts/spare_cells.py $(FINAL).v $(FINAL).def --group eco/spare_group.csv \
-		--settings flow/settings.tcl --reach $(SPARE_REACH))
 
 FORCE:

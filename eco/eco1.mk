@@ -1,4 +1,6 @@
 # first ECO (release 1.3.1) of the grade, on the grade's rebuilt final database
+# Release 1.4 is a new layout run, so its Makefile no longer includes this
+# file: it runs with the Makefile of commit 6dd8267 (make signoff-level ECO=1).
 BASE_BUILD = build/$(BASE_LEVEL)
 BASE_FINAL = $(BASE_BUILD)/final/$(DESIGN)
 START_SUMS = eco/start_$(GRADE).sha256
