@@ -56,7 +56,7 @@ reason = "held stable from before the request rises until its acknowledge is see
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.response_data", "u_config.response_error"]
-reason = "held stable from before the acknowledge rises until the request falls"
+reason = "set no later than the clk_core edge at which the acknowledge rises and held until the core sees the request fall; they have no reset, so neither reset changes them in between"
 
 [[crossing]]
 scheme = "qualified"
