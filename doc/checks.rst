@@ -5,8 +5,9 @@ The sign-off command measures timing, the testbench, equivalence, the layout
 and the power grid. Six short checks of the project cover the targets that it
 does not measure: the scan chains, unknown control outputs after reset, the
 clock tree figures at both corners, the shares of hold buffers and SLVT
-cells, and the pins against the pin plan. An ECO level (``ECO=1``) adds a
-seventh, the spare-cell check. Each prints one line ``CHECK name PASS figure`` or ``CHECK name FAIL
+cells, and the pins against the pin plan. The first ECO's levels added a
+seventh, the spare-cell check, which runs with the Makefile of commit
+6dd8267 (``ECO=1``), since release 1.4 has no ECO level. Each prints one line ``CHECK name PASS figure`` or ``CHECK name FAIL
 figure`` and exits non-zero on a failure. A check that can't run fails: a
 missing file, an unparsed line, a crash, a time-out or a run that prints no
 result line is a failure, never a pass.
@@ -32,7 +33,8 @@ target                    check           input (make variable)                 
 ``make pin-plan``         pin_plan        LEF abstract, ``flow/pin_plan.csv``     all 893 signal pins on the plan's layer
                                                                                   and shape, and no other signal pin
 ``make spare-cells``      spare_cells     ECO level's final netlist and DEF,      see Spare cells below
-(``ECO=1``)                               ``eco/spare_group.csv``
+(``ECO=1``, commit                        ``eco/spare_group.csv``
+6dd8267)
 ========================= =============== ======================================= ==========================================
 
 Until the routed views exist, ``SCAN_NETLIST`` and ``SHARES_DEF`` name the

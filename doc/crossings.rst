@@ -151,21 +151,23 @@ apb_slave passes each transfer to clk_core by a four-phase handshake:
 #. In the setup phase of a transfer, with the slave idle and the core's reset
    status low, the slave stores address, write flag and write data and raises
    request.
-#. config_regs sees request high through its synchronizer, copies address,
-   flag and data into its own registers, decodes the address in the next
-   cycle and performs the access (three clk_core cycles for a register, until
-   bt_done for the bit table).
-#. config_regs sets response_data and response_error and then raises
-   acknowledge.
+#. config_regs sees request high through its synchronizer, with its own
+   acknowledge low, copies address, flag and data into its own registers,
+   decodes the address in the next cycle and performs the access (three
+   clk_core cycles for a register, until bt_done for the bit table).
+#. config_regs sets response_data and response_error no later than the edge
+   at which it raises acknowledge.
 #. apb_slave sees acknowledge high, stores the response, drops request, and
    ends the transfer with apb_pready in the next pclk cycle.
 #. config_regs sees request low and drops acknowledge.
 #. apb_slave sees acknowledge low and returns to idle. A transfer whose setup
    phase comes earlier waits with apb_pready low.
 
-A register access takes about five pclk cycles from the setup phase to
-apb_pready. config_regs takes a request only after it has seen request low
-since its last access or its reset.
+acknowledge, response_data and response_error have no reset. They change
+only while acknowledge is low, and acknowledge falls only when the core sees
+request low, so the answer is stable from the rise of acknowledge until the
+request falls, whatever either reset does. A register access takes about
+five pclk cycles from the setup phase to apb_pready.
 
 STATUS bit 0 is kept in apb_slave, since its value must survive a core reset.
 It is set when pclk sees the core's reset status rise and cleared by a
@@ -188,29 +190,45 @@ config_regs keeps a reset status that pclk must acknowledge:
 
 If the core is reset again before it has seen core_reset_ack fall, it keeps
 core_in_reset low until the acknowledge has fallen and then raises it again,
-so that every reset is seen in pclk. While pclk sees core_in_reset high:
+so that every reset is seen in pclk.
 
-* a transfer that has a request pending completes with apb_pslverr as soon as
-  its access phase is reached, and the request is dropped;
-* every new transfer completes with apb_pslverr at once, with no request.
+Every request that apb_slave sends is answered by the core, and the answer
+is decided at the clk_core edge at which the access takes effect or is
+overtaken by the synchronous reset:
 
-The core counts as being in reset for the APB until pclk has seen its reset
-status fall, which is about five pclk cycles after rst_core_n rises. A
-transfer whose setup phase comes before that fails. A transfer whose
-acknowledge has already passed the pclk synchronizer when rst_core_n falls
-completes normally. Its effect is then undone by the reset, as for any
-earlier write.
+* An access that took effect before the synchronous reset overtook it
+  completes with its normal answer, even when acknowledge rises after the
+  pin has fallen. A read or a failed write takes effect when it is decoded, a
+  register write at the edge that writes the register, and a bit-table access
+  at the edge that writes the macro (bt_done high). Its effect is then
+  undone by the reset like that of any earlier write, except a bit-table
+  write, which stays, since the table is not reset.
+* A request that the synchronous reset overtakes before its access took
+  effect, and a request that arrives while the core counts as in reset
+  (core_in_reset high, or a second reset waiting for core_reset_ack to
+  fall), is answered at once with response_error set and changes nothing.
 
-After its reset the core takes no request until it has seen request low, so a
-request that was pending during the reset is never performed twice.
+The bit-table macros' enables are gated by reset_n, a register output, so a
+table write lands only at a clk_core edge and never after the edge that
+decides its answer. The pin itself never reaches the macros, and a core reset
+at any point of the cycle leaves every row as it was.
+
+While pclk sees core_in_reset high, a transfer that has no request pending
+completes with apb_pslverr at once, with no request. The core counts as being
+in reset for the APB until pclk has seen its reset status fall, which is
+about five pclk cycles after rst_core_n rises.
+
+The core takes a request only while its acknowledge is low. A request that
+was pending during the reset has been answered by then, so it is never
+performed after the reset.
 
 presetn
 ~~~~~~~
 
 presetn lowers request from the first pclk edge at which reset_now_n is low,
 and apb_pready and apb_pslverr fall with the pin. A request that the core has
-already taken is completed in the core, which then sees request low and drops
-its acknowledge. The answer is discarded. After its reset apb_slave waits
+already taken is completed in the core. Its acknowledge, if it has risen,
+falls when the core sees request low, and the answer is discarded. After its reset apb_slave waits
 until it sees acknowledge low before it takes a transfer, so the first
 transfer after presetn succeeds.
 
@@ -271,8 +289,8 @@ the same with the roles exchanged):
    are zero by then and cannot change until a side resumes.
 #. Each side sees the other leave READY and enters RUN.
 
-A reset pulse of one cycle or less is held by the reset synchronizer for at
-least two edges, in which the phase reaches STOP. The phase then stays in STOP
+A reset pulse of one cycle or less, even one that holds no clock edge, keeps
+reset_n low for at least two edges, in which the phase reaches STOP. The phase then stays in STOP
 until the other side has stopped, so a short pulse always reaches the other
 side. No pointer changes by more than one Gray step while the other side
 samples it, because a pointer is cleared only while the other side is stopped

@@ -160,10 +160,18 @@ the fix, and the test or run that covers it.
      - The asynchronous assertion of a reset reaches synchronous-reset flops
        untimed, and a macro write can take a mixed address and enable.
      - serious
-     - Reset synchronizer with two asynchronous capture stages, whose output
-       gates the ports and macro enables at once, and two plain stages that
-       make the logic reset synchronous at both edges.
-     - reset runs of the bench; timing of the reset paths in sign-off
+     - Reset synchronizer with two asynchronous capture stages and two plain
+       stages that make the logic reset synchronous at both edges. The ports
+       and most macro enables are gated by the second capture stage ANDed
+       with the last stage, so they shut with the pin and open only once the
+       logic has been reset, also after a pulse that holds no clock edge. The
+       bit-table macros, whose rows survive a core reset, take their enables
+       from the synchronous reset alone, so the pin never reaches them, and
+       the core decides each APB answer at the edge at which its access takes
+       effect.
+     - reset runs of the bench, with pulses that hold no clock edge, APB
+       transfers swept across a core reset and the bit-table macro model's
+       setup and hold check; timing of the reset paths in sign-off
    * - R6
      - The encoder's state machine was fitted to the recommendation's coset
        table and termination rule, which more than one machine satisfies.

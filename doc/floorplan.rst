@@ -193,8 +193,11 @@ to 11%. The runs are recorded in the congestion record of runs/.
 Spare cells
 -----------
 
-From release 1.3.1 the layout of each grade holds 88 spare-cell groups, so
-that a later fix can be made in the metal layers alone. A group is one
+Release 1.3.1's ECO placed 88 spare-cell groups in the layout of each grade,
+so that a later fix could be made in the metal layers alone. Release 1.4 is
+a new layout run of both grades, and the base flow places no spare cells, so
+its layouts hold none. The groups below are those of release 1.3.1, placed
+by ``eco/eco1.tcl`` with the Makefile of commit 6dd8267. A group is one
 NAND2x1, one NOR2x1, two INVx1, one AO21x1, one OA21x2, one XOR2x2, one SDFHx1
 scan flop and a TIEHI and a TIELO cell, all RVT (``eco/spare_group.csv``),
 3.94 um of row and 1.064 um2. The group's TIELO ties every input low and its
@@ -225,6 +228,6 @@ Each group is placed in the free sites nearest to its grid point, so its ten
 cells lie within a few rows of it. The columns hold 34 groups (west), 26
 (centre, with the deinterleaver channel) and 28 (east). A logic cell is at
 most 28.3 um from a group centre at 800 MHz and 28.2 um at 1.0 GHz, a port
-buffer in the north-east corner in both. The spare check of ``make
-own-checks ECO=1`` counts the groups by column, checks their ties, open
+buffer in the north-east corner in both. The spare check (``make own-checks
+ECO=1`` at commit 6dd8267) counts the groups by column, checks their ties, open
 outputs, halos and reach, and fails otherwise.

@@ -25,13 +25,12 @@ grade), and ``make`` builds them with the layout. A single file is built by
 its path, for example ``make build/duxbury_fec/final/duxbury_fec.typical.lib``.
 The file names below are the same in both folders.
 
-Release 1.3.1 is the first ECO on each grade's release 1.3 layout (levels
-``duxbury_fec_eco1`` and ``duxbury_fec_1g_eco1``). Its views are built the
-same way with ``ECO=1`` (``make views gds ECO=1``, ``make views gds ECO=1
-GRADE=1g``) under ``build/duxbury_fec_eco1/final`` and
-``build/duxbury_fec_1g_eco1/final``, with the same names. They replace the
-release 1.3 views of the grade: the outline, every pin, the macros and the
-clock trees are unchanged, and the ID register reads D0FEC131.
+Release 1.4 is a new layout run of both grades from the repaired RTL, in the
+same outline, with the same pins and macro places, and its ID register reads
+D0FEC140. Its views replace those of release 1.3.1 (the first ECO's levels
+``duxbury_fec_eco1`` and ``duxbury_fec_1g_eco1``, built with the Makefile of
+commit 6dd8267). The timing views differ from release 1.3.1's, since the
+netlist, placement and clock trees are new.
 
 =========================== ========================================= ==============
 view                        file in the grade's final folder          make command

@@ -63,7 +63,8 @@ register. apb_prdata is zero on writes and on errors. apb_pslverr is set with
 apb_pready when:
 
 * the address is not in the map below;
-* the core is in reset, or was reset while the access was pending in it;
+* the core is in reset, or its synchronous reset overtook the access before
+  the access took effect;
 * a write to a line's region or codeword settings while that line is enabled
   or busy (LINE_BUSY), even with an unchanged value;
 * a write to a bit-table entry of an enabled line finds its HOLD_ACTIVE bit
@@ -82,7 +83,7 @@ them are ignored.
 ====== ================== ====== ========= ==================================================
 offset name               access default   fields
 ====== ================== ====== ========= ==================================================
-0x0000 ID                 RO     D0FEC131  31:12 block code D0FEC, 11:8 major release, 7:4 minor, 3:0 ECO number
+0x0000 ID                 RO     D0FEC140  31:12 block code D0FEC, 11:8 major release, 7:4 minor, 3:0 ECO number
 0x0004 STATUS             RO     0         0: core reset seen since the last read (cleared by presetn)
 0x0008 KES_CONFIG         RO     param     4:0 KES_PE_COUNT
 0x0010 LINE_ENABLE        RW     0         15:0 one bit a line
@@ -105,10 +106,11 @@ offset name               access default   fields
 0x4000 BIT_TABLE          RW     none      see below
 ====== ================== ====== ========= ==================================================
 
-The ID reads D0FEC131 from release 1.3.1 on. Releases 1.0 to 1.3 read
-D0FEC001 in both grades, so a block that reads D0FEC001 can be any of them.
-A write to a read-only register changes nothing and completes without
-apb_pslverr, with apb_prdata zero like every write.
+The ID reads D0FEC140 in release 1.4 and D0FEC131 in release 1.3.1.
+Releases 1.0 to 1.3 read D0FEC001 in both grades, so a block that reads
+D0FEC001 can be any of them. A write to a read-only register changes
+nothing and completes without apb_pslverr, with apb_prdata zero like every
+write.
 
 RC registers clear when read. The per-line registers of line l are at
 0x0100 + 0x10 l. The bit table covers 0x4000 to 0x7FFC: the word at
@@ -197,7 +199,9 @@ Bit-table write or readback against a lookup
 
 APB against reset
    See the reset section of :doc:`specification`. An access pending in the
-   core when rst_core_n asserts ends with apb_pslverr. An access that arrives
+   core when rst_core_n asserts ends with apb_pslverr, unless it takes effect
+   before the core's synchronous reset (two clk_core edges after the pin), in
+   which case it ends with its own answer. An access that arrives
    in the first pclk cycle after the core's reset has ended succeeds if the
    core has left reset when the request reaches it, and otherwise fails with
    apb_pslverr, never both. After presetn, the first access succeeds.

@@ -47,8 +47,9 @@ Key equation
    the remaining discrepancies. Element R - r - 2 of theta is therefore cleared
    in iteration r, and element R - 1 is cleared at the load. After 2T
    iterations delta_0 ... delta_T hold the locator Lambda(x) and theta_0 ...
-   theta_15 the auxiliary polynomial B(x). A locator of degree above T (a
-   non-zero delta_i with i > T) marks the codeword as uncorrectable.
+   theta_15 the auxiliary polynomial B(x), and k = 2T - 2L, where L is the
+   register length of the locator. The solver gives L = (2T - k) / 2 with the
+   locator.
 
 Folding
    Each element update is one kes_element (two GF(256) multipliers and an
@@ -75,9 +76,13 @@ Error search
    value is formed in the last.
 
 Decision
-   The codeword is uncorrectable when the locator degree is above T, when the
+   The codeword is uncorrectable when the locator has a non-zero term above
+   T (delta_i with i > T), when its degree differs from its length L, when the
    number of roots found differs from the degree (this covers roots outside the
-   shortened positions), or when cw_bad was set on any of its bytes. Its data
+   shortened positions), or when cw_bad was set on any of its bytes. The first
+   two are taken when the search starts. A word within T errors of a codeword
+   always gives a locator of degree L, so a degree below L marks a word with
+   no codeword within T errors, even when all its roots are found. Its data
    bytes are then sent as received with ob_uncorrectable set on every byte,
    and rs_uncorrectable pulses. A codeword with at least one root and none of
    these faults is corrected and rs_corrected pulses. Both pulses come one

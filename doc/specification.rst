@@ -42,21 +42,27 @@ Resets
 ``rst_core_n``, ``rst_pkt_n`` and ``presetn`` are active low and asynchronous at
 the pin. Each enters a reset synchronizer in its domain with two outputs:
 
+* ``reset_n`` comes from two plain flops behind the two capture stages, so
+  both its edges are synchronous to the clock. It falls at the second edge
+  after the pin falls and rises at the fourth edge after the pin rises, so
+  the logic is reset at two edges or more after any pulse. It is the synchronous reset of every
+  other flop and gates the enables of the two bit-table macros.
 * ``reset_now_n`` falls as soon as the pin falls (asynchronous assertion) and
-  rises two edges after the pin rises. It gates the port handshakes
-  (tone_ready, byte_tvalid, apb_pready) and the enables of every macro.
-* ``reset_n`` is ``reset_now_n`` delayed by two more flops. Both its edges are
-  synchronous to the clock. It is the synchronous reset of every other flop.
+  rises with ``reset_n``. It gates the port handshakes (tone_ready,
+  byte_tvalid, apb_pready) and the enables of the other macros.
 
-Because the macro enables are gated by ``reset_now_n`` before any register can
-see a partial reset, an assertion at any point of the cycle can't produce a
-macro write with a mixed address, enable and data. The ports fall at once, and
-the logic is reset two cycles later while nothing can enter or leave. In shift
-mode test_mode holds both outputs high. The pass-through flops have no reset.
+The ports fall at once and open only when the logic has been reset, so
+nothing enters or leaves while the logic is held or not yet reset. The
+bit-table enables change only on clock edges, so a core reset at any point
+of the cycle leaves every row of the table as it was. The other macros'
+enables fall with the pin, and their contents are not used after the reset.
+In shift mode test_mode holds both outputs high. The pass-through flops have
+no reset.
 
 A short pulse (one clock cycle or less) on any reset pin is handled like a long
-one, because the first synchronizer stages clear asynchronously and hold the
-reset for at least two edges.
+one, also when it holds no clock edge, because the capture stages clear
+asynchronously and reset_n is then low for at least two edges before the
+ports open.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -65,12 +71,15 @@ rst_core_n
    Every core pipeline, the deinterleaver pointers and the bit residues are
    cleared, every register returns to its default (all lines disabled), and
    macro contents are kept. tone_ready is low from the moment the pin falls.
-   An APB access that the core has not answered when the pin falls, and every
-   access that arrives while the core is in reset, completes with
-   apb_pslverr. An access that the core answered before the pin fell completes
-   with that answer while its acknowledge crosses to pclk, and its effect is
-   then reset like every register. No access takes effect after the reset. After its reset the
-   core takes a new request only once it has seen the request line low. The
+   An APB access completes with apb_pslverr and changes nothing when the
+   core's synchronous reset overtakes it before it has taken effect, or when
+   it arrives while the core is in reset. An access that took effect before
+   that completes with its own answer, also when the answer crosses to pclk
+   after the pin has fallen, and its effect is then reset like every
+   register, apart from a bit-table write, which stays. A transfer therefore
+   ends without apb_pslverr exactly when its access took effect. No access
+   takes effect after the reset, and a request pending during the reset is
+   never performed. The
    reset also stops the clk_pkt side of out_fifo (see below), and a codeword
    that is partly sent on the byte output is closed with one beat that has
    byte_tlast and the abort flag (byte_tuser[5]) set, byte_tkeep = 0,
@@ -469,9 +478,10 @@ not supported. The first byte of a codeword is the coefficient of x^(N-1).
 The decoder corrects up to T byte errors and sends the N - R data bytes of each
 codeword. It is a bounded-distance decoder: a received word within T errors of
 another codeword is corrected to that codeword and counted in RS_CORRECTED. A
-word is uncorrectable when the degree of the error locator is not its number
-of roots among the N positions of the shortened codeword. A codeword with more errors than it can correct, or with a SECDED
-double error, is sent as received with byte_tuser[4] set on every beat, and is
+word is correctable only when its error locator (the Berlekamp-Massey
+locator, of length L) has degree L, L is at most T, and the locator has
+exactly L roots among the N positions of the shortened codeword. A codeword
+with more errors than it can correct, or with a SECDED double error, is sent as received with byte_tuser[4] set on every beat, and is
 counted in RS_UNCORRECTABLE. Codewords that needed corrections are counted in
 RS_CORRECTED. R = 0 passes the bytes unchanged.
 
