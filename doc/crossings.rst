@@ -166,8 +166,8 @@ apb_slave passes each transfer to clk_core by a four-phase handshake:
 acknowledge, response_data and response_error have no reset. They change
 only while acknowledge is low, and acknowledge falls only when the core sees
 request low, so the answer is stable from the rise of acknowledge until the
-request falls, whatever either reset does. A register access takes about
-five pclk cycles from the setup phase to apb_pready.
+request falls, whatever either reset does. The interface gives the time of an
+access.
 
 STATUS bit 0 is kept in apb_slave, since its value must survive a core reset.
 It is set when pclk sees the core's reset status rise and cleared by a

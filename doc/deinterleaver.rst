@@ -261,7 +261,19 @@ Depths that are not four times a power of two give longer runs. For I = 255
 the longest found over every valid depth is 12 reads in a row (D = 19), which costs
 about 1.3%. At the minimum region size, the next codeword of a line becomes
 readable about three cycles after the one before has been read, which costs
-about 3 / N (0.3% at N = 255) when a single line carries the load.
+about 3 / N (1.2% at N = 255) when a single line carries the load.
+
+Without interleaving (I = 1 or D = 1) the reads take the four bytes of a word
+in a row and then the next word, so they stay on one macro for four or eight
+cycles, the head write waits, a second word fills the buffer within four
+cycles, and the write is forced. Measured at the byte output, counting data
+and check bytes over the middle half of the bytes as the testbench measures
+its sustained figures, one such line at N = 255, R = 16 and 15 + 15 bits a
+pair carries 950 bytes per kcycle with its region at the minimum size and
+962 with a region 512 words larger, and 949 to 963 at N = 128, R = 8 and
+N = 200, R = 12 (run 54). Forced writes cost about 3.8% at any region size,
+and the minimum region the start gap of 1.2% more. An interleaved line
+(I = 255, D = 8, N = 255) measured the same way carries 997 and 1000.
 
 The figures below are from the unit testbench of the deinterleaver, run
 ``rate`` (one line, bytes offered every cycle, cw_ready high, symbols of up to
@@ -302,7 +314,7 @@ the writes fill the new line's region and wait while the reads drain the line
 before. The read side has no spare rate to recover those cycles. In the
 testbench's sustained_load case (16 lines, 15 + 15 bits a pair, N = I = 255,
 D = 2, minimum regions) that costs 6.0% of the cycles, and the minimum-region
-start gap about 3 / N more: 0.3% there, but 8% at N = 36. The measurements are
+start gaps 0.3% more there, but 8% at N = 36. The measurements are
 in runs/byte_rate.rst, together with larger regions and the RTL changes that
 would recover the loss.
 

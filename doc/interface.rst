@@ -58,8 +58,23 @@ APB transfers
 -------------
 
 The slave follows APB (AMBA 3) with wait states. A transfer is passed to
-clk_core and completes when the core answers, about four pclk cycles for a
-register. apb_prdata is zero on writes and on errors. apb_pslverr is set with
+clk_core and completes when the core answers. With pclk at 10 ns, a transfer
+ends at the pclk edge that samples apb_pready high, counted from the start of
+its setup phase:
+
+=========================== ============================ ============================
+access                      800 MHz grade                1.0 GHz grade
+=========================== ============================ ============================
+register                    5 cycles, at most 7          5 cycles, at most 7
+bit table                   5 or 6 cycles, at most 8     5 cycles, at most 7
+=========================== ============================ ============================
+
+The first figure is for a transfer on an idle bus. A transfer whose setup
+phase follows the end of the one before at once takes two cycles more, and
+one that follows after one idle cycle one more, so the second figure is the
+bound that the block keeps. A bit-table rewrite of 256 back-to-back writes
+therefore takes about 20 us at 800 MHz and 18 us at 1.0 GHz (run 54).
+apb_prdata is zero on writes and on errors. apb_pslverr is set with
 apb_pready when:
 
 * the address is not in the map below;
@@ -69,8 +84,8 @@ apb_pready when:
   or busy (LINE_BUSY), even with an unchanged value;
 * a write to a bit-table entry of an enabled line finds its HOLD_ACTIVE bit
   clear;
-* a write to LINE_ENABLE enables a line whose LINE_BUSY bit is set (the write
-  then changes no bit).
+* a write to LINE_ENABLE sets the bit of a disabled line whose LINE_BUSY bit
+  is set (the write then changes no bit).
 
 A failed write changes nothing.
 
@@ -108,7 +123,7 @@ offset name               access default   fields
 
 The ID reads D0FEC140 in release 1.4 and D0FEC131 in release 1.3.1.
 Releases 1.0 to 1.3 read D0FEC001 in both grades, so a block that reads
-D0FEC001 can be any of them. A write to a read-only register changes
+D0FEC001 can be any of them. A write to a read-only or RC register changes
 nothing and completes without apb_pslverr, with apb_prdata zero like every
 write.
 
@@ -142,7 +157,7 @@ rewrites it under the line's update hold like any bit swap. The hold is set
 after the last symbol with the old table has started and before the first
 symbol with the new one arrives, and the equalizer changes its tone order on
 that same symbol. A held pair keeps tone_ready low for every line, so the
-rewrite (up to 256 writes, about 10 us at the APB rate) must end before the
+rewrite (up to 256 writes, timed under APB transfers) must end before the
 line's next symbol is due.
 
 Codeword order
@@ -218,7 +233,8 @@ Line enable against traffic
 Update hold
    The first pair of a held line's symbol is taken into the input register
    and waits there with tone_ready low, and so does every pair behind it. It
-   is looked up when the hold is cleared, so it sees the new table.
+   is looked up when the hold is cleared, so it sees the new table. For
+   LINE_ENABLE, a held symbol starts when its first pair is looked up.
    HOLD_ACTIVE rises once the hold is set and no symbol of the line is in
    progress (a disabled line's symbol in progress counts), and falls when the
    hold is cleared. The input stage and HOLD_ACTIVE follow UPDATE_HOLD one

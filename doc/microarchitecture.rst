@@ -188,6 +188,7 @@ the powers of two. Check bit c (0 to 5) is the XOR of the data bits whose
 position has bit c set, and check bit 6 is the XOR of all 32 data bits and the
 six check bits. The word is {check[6:0], data[31:0]}. On a read the syndrome
 is recomputed: a zero syndrome with even overall parity is clean, a non-zero
-syndrome with odd overall parity is a single error at that position (or in
-check bit 6 when the syndrome is zero), and a non-zero syndrome with even
-parity is a double error.
+syndrome with odd overall parity is a single error at that position (a
+syndrome above 38 is a double error), a zero syndrome with odd parity is an
+error in check bit 6, and a non-zero syndrome with even parity is a double
+error.

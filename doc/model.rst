@@ -119,9 +119,9 @@ symbol length                         Every symbol of a line has as many pairs a
                                       the two entries after the last pair are written as
                                       zero, so the termination pairs can be found from
                                       tone_last or from the table.
-bytes outside byte_tkeep              Written as zero in expect.hex. The specification does
-                                      not define them, so the testbench compares only the
-                                      kept bytes.
+bytes outside byte_tkeep              Zero, as the specification requires, and written so
+                                      in expect.hex. The testbench compares only the kept
+                                      bytes.
 order of codewords                    Codewords are listed in the order in which their last
                                       needed byte is decoded, lines in ascending order on a
                                       tie. This is not the block's order between lines, which

@@ -129,7 +129,8 @@ while a symbol is in progress, and a pair that would start a symbol with
 tone_pair other than 0 set CHECK_ERROR and are dropped. The symbol in
 progress is then ended with flush steps as if its last pair had been dropped,
 and its line's later bytes are not defined until the line is disabled and
-enabled again. Pairs of a disabled line are accepted and dropped.
+enabled again. Pairs of a disabled line are accepted, checked for order
+(CHECK_ERROR) and dropped, and set no CONFIG_ERROR bit.
 
 The equalizer hands on tones in the line's trellis order, which is the order
 of the recommendation's re-ordered bit table (see the trellis code below). Two
@@ -497,7 +498,7 @@ Byte output
 
 Each codeword's data bytes go out in order, four to a beat, the first in bits
 7:0. byte_tkeep marks the valid bytes of the last beat (contiguous from bit 0),
-byte_tlast is set on the last beat, and byte_tuser holds the line (bits 3:0),
+and bytes outside byte_tkeep are zero. byte_tlast is set on the last beat, and byte_tuser holds the line (bits 3:0),
 the uncorrectable flag (bit 4) and the abort flag (bit 5).
 
 Codewords of different lines leave in the order in which the deinterleaver
@@ -546,9 +547,14 @@ The front end accepts one tone pair per clk_core cycle, across symbol and line
 boundaries, with no stall apart from APB bit-table accesses, while the byte
 path keeps up. The byte path is bound by the deinterleaver's reads, one word
 read for each byte, and the writes, one for each four bytes, on two
-single-port macros. A write waits while a read takes its macro. With the macro
-choice spreading both evenly, one line at full load carries one byte per cycle
-(:doc:`deinterleaver` derives it). When the byte FIFO in the packer fills,
+single-port macros. A write waits while a read takes its macro. Measured at
+the byte output, counting data and check bytes over the middle half of the
+bytes as the testbench measures its sustained figures, one interleaved line
+(I and D of 2 or more) at full load carries about one byte per cycle (997
+bytes per 1000 cycles at I = 255, D = 8, N = 255), and one line without
+interleaving (I = 1 or D = 1) 950 with its region at the minimum size and 962
+with a region 512 words larger, at every N and R tried (:doc:`deinterleaver`
+derives both, run 54). When the byte FIFO in the packer fills,
 tone_ready falls and the trellis section holds, so a symbol loaded above
 about 7 bits a pair is throttled to the byte rate.
 
