@@ -7,8 +7,8 @@ KES_PE_COUNT 10 in run 13, 52,890 with 9 from run 14), runs 17 and 18 the
 RTL of release 1.1 (52,701 cells), runs 19 to 25 the 1.0 GHz grade and
 the RTL of release 1.2 (runs 19 and 20 the release 1.1 RTL at 1000 ps),
 runs 28 to 37 the area recovery of release 1.3, runs 38 to 41 the first
-ECO (release 1.3.1), and runs 42 to 53 the revision of release 1.3.1's
-specification and testbench. Setup is
+ECO (release 1.3.1), runs 42 to 53 the revision of release 1.3.1's
+specification and testbench, and runs 54 to 56 the repairs of release 1.4. Setup is
 taken at the slow corner and hold at the slow and the fast corner, both for
 clk_core, the clock with the least slack. Trial global routes time ideal
 clocks on the global routes. The flow's stages time propagated clocks, with
@@ -121,6 +121,13 @@ run change                               stage reached     setup WNS setup TNS h
     clone after run 50
 52  release 1.3, 1.0 GHz, as run 50      SIGNOFF PASS      +39 ps    0         +8 ps     0            0            22,878  order_and_mutants
 53  release 1.3.1, 1.0 GHz, as run 51    SIGNOFF PASS      +39 ps    0         +8 ps     0            0            22,972  order_and_mutants
+54  probe bench on the RTL of 263d6fb:   simulation        -         -         -         -            -            -       release_1_4
+    one-line byte rate, APB time
+55  release 1.4, 800 MHz, new layout     SIGNOFF FAIL      +69 ps    0         +10 ps    0            0            22,648  release_1_4
+    by make signoff-level, clone of      (record only)
+    263d6fb, release 1.3.1's bench
+56  release 1.4, 1.0 GHz, as run 55      SIGNOFF FAIL      +23 ps    0         +8 ps     0            0            22,800  release_1_4
+                                         (record only)
 === ==================================== ================= ========= ========= ========= ============ ============ ======= ==================
 
 Runs 42 to 53 revise the specification and the testbench of release 1.3.1
