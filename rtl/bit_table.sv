@@ -2,6 +2,7 @@ module bit_table (
     input  logic        clk_core,
     input  logic        reset_n,
     input  logic        lookup,
+    input  logic        table_read,
     input  logic [7:0]  lookup_address,
     input  logic [5:0]  lookup_entry,
     output logic [7:0]  sizes,
@@ -56,8 +57,8 @@ module bit_table (
     assign address = table_busy ? {bt_word[11:8], bt_word[6:3]} : lookup_address;
     // the enables follow the synchronous reset, so a core reset never cuts one
     // inside the macro's setup and hold window and every row is kept
-    assign enable[0] = reset_n && (lookup || (table_busy && !tone && ((state == READ) || bt_write)));
-    assign enable[1] = reset_n && (lookup || (table_busy && tone && ((state == READ) || bt_write)));
+    assign enable[0] = reset_n && (table_read || (table_busy && !tone && ((state == READ) || bt_write)));
+    assign enable[1] = reset_n && (table_read || (table_busy && tone && ((state == READ) || bt_write)));
 
     assign old_word = tone ? read_data[1] : read_data[0];
 

@@ -17,6 +17,7 @@ module tone_in (
     input  logic        table_busy,
     input  logic [7:0]  sizes,
     output logic        lookup,
+    output logic        table_read,
     output logic [7:0]  lookup_address,
     output logic [5:0]  lookup_entry,
     output logic        advance,
@@ -164,6 +165,11 @@ module tone_in (
     // a held pair was looked up before the table rewrite, so it is looked up again
     assign relookup = running && stale && !held && !table_busy;
     assign lookup = accept || relookup;
+
+    // the table's enable sees the same lookup without reset_now_n, which falls
+    // with the pin at any point of the cycle
+    assign table_read = reset_n && !table_busy && !held && !stale && tone_valid && pack_room
+                        || reset_n && stale && !held && !table_busy;
     assign lookup_address = relookup ? {slice_line, slice_pair[9:6]} : {tone_line, tone_pair[9:6]};
     assign lookup_entry = slice_pair[5:0];
 

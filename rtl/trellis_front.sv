@@ -33,6 +33,7 @@ module trellis_front (
     localparam logic [7:0] FLUSH_TAGS = 8'h80;
 
     logic        lookup;
+    logic        table_read;
     logic [7:0]  lookup_address;
     logic [5:0]  lookup_entry;
     logic [7:0]  sizes;
@@ -65,6 +66,7 @@ module trellis_front (
         .table_busy(table_busy),
         .sizes(sizes),
         .lookup(lookup),
+        .table_read(table_read),
         .lookup_address(lookup_address),
         .lookup_entry(lookup_entry),
         .advance(advance),
@@ -81,6 +83,7 @@ module trellis_front (
         .clk_core(clk_core),
         .reset_n(reset_n),
         .lookup(lookup),
+        .table_read(table_read),
         .lookup_address(lookup_address),
         .lookup_entry(lookup_entry),
         .sizes(sizes),
