@@ -125,7 +125,7 @@ run change                               stage reached     setup WNS setup TNS h
     one-line byte rate, APB time
 55  release 1.4, 800 MHz, new layout     SIGNOFF FAIL      +69 ps    0         +10 ps    0            0            22,648  release_1_4
     by make signoff-level, clone of      (record only)
-    263d6fb, release 1.3.1's bench
+    0bff4b9 (RTL of 263d6fb), the
 56  release 1.4, 1.0 GHz, as run 55      SIGNOFF FAIL      +23 ps    0         +8 ps     0            0            22,800  release_1_4
                                          (record only)
 === ==================================== ================= ========= ========= ========= ============ ============ ======= ==================

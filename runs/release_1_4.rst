@@ -68,7 +68,7 @@ pclk at 10.03 ns), 4 and 6 at 1.0 GHz.
 Runs 55 and 56: the new layouts
 -------------------------------
 
-``make signoff-level`` in clones of commit 263d6fb with an empty build
+``make signoff-level`` in clones of commit 0bff4b9 (the RTL of 263d6fb) with an empty build
 folder (the layout takes about 6 minutes a grade on this machine), then the
 sign-off command and the own checks. The bench is release 1.3.1's with the
 new ID.
