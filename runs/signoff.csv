@@ -2,35 +2,35 @@ name,figure,value
 duxbury_fec,bench_bytes_per_kcycle,937
 duxbury_fec,bench_bytes_per_kcycle_hardest_rs,916
 duxbury_fec,bench_pairs_per_kcycle,1000
-duxbury_fec,cell_area_um2,8851.82
+duxbury_fec,cell_area_um2,8863.97
 duxbury_fec,core_area_um2,39507.1
 duxbury_fec,die_area_um2,41267.5
-duxbury_fec,excepted_endpoints,1346
+duxbury_fec,excepted_endpoints,1345
 duxbury_fec,exceptions,30
-duxbury_fec,hold_slack_ns,0.008464
+duxbury_fec,hold_slack_ns,0.008715
 duxbury_fec,max_delays_ns,12.25
 duxbury_fec,period_ns,1.25
-duxbury_fec,power_mw,59.1433
-duxbury_fec,setup_slack_ns,0.057658
-duxbury_fec,synth_cells,52700
-duxbury_fec,timed_endpoints,40488
-duxbury_fec,wire_length_um,665113
+duxbury_fec,power_mw,59.2922
+duxbury_fec,setup_slack_ns,0.073402
+duxbury_fec,synth_cells,53239
+duxbury_fec,timed_endpoints,40480
+duxbury_fec,wire_length_um,645569
 duxbury_fec_1g,bench_bytes_per_kcycle,937
 duxbury_fec_1g,bench_bytes_per_kcycle_hardest_rs,916
 duxbury_fec_1g,bench_pairs_per_kcycle,1000
-duxbury_fec_1g,cell_area_um2,8866.03
+duxbury_fec_1g,cell_area_um2,8875.34
 duxbury_fec_1g,core_area_um2,39507.1
 duxbury_fec_1g,die_area_um2,41267.5
-duxbury_fec_1g,excepted_endpoints,1346
+duxbury_fec_1g,excepted_endpoints,1345
 duxbury_fec_1g,exceptions,30
-duxbury_fec_1g,hold_slack_ns,0.008033
+duxbury_fec_1g,hold_slack_ns,0.008112
 duxbury_fec_1g,max_delays_ns,12.25
 duxbury_fec_1g,period_ns,1
-duxbury_fec_1g,power_mw,71.4399
-duxbury_fec_1g,setup_slack_ns,0.04207
-duxbury_fec_1g,synth_cells,54156
-duxbury_fec_1g,timed_endpoints,40488
-duxbury_fec_1g,wire_length_um,650068
+duxbury_fec_1g,power_mw,71.697
+duxbury_fec_1g,setup_slack_ns,0.043215
+duxbury_fec_1g,synth_cells,53900
+duxbury_fec_1g,timed_endpoints,40480
+duxbury_fec_1g,wire_length_um,656526
 duxbury_fec_1g_eco1,bench_bytes_per_kcycle,937
 duxbury_fec_1g_eco1,bench_bytes_per_kcycle_hardest_rs,916
 duxbury_fec_1g_eco1,bench_pairs_per_kcycle,1000
