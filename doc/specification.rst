@@ -606,16 +606,16 @@ clk_core insertion and skew,    as in the limits             the same
 clk_vec latency
 macro power for static drop     5.0, 3.0, 1.5 mW             6.25, 3.75, 1.875 mW
 outline, pin positions, layers  release 1.1                  the same
-cells, planned                  52,700 after synthesis       54,156 after synthesis
-standard cells at the           7,278 um2, 53.5% starting    7,428 um2, 53.9% starting
+cells, planned                  53,239 after synthesis       53,900 after synthesis
+standard cells at the           7,315 um2, 53.6% starting    7,410 um2, 53.8% starting
 floorplan                       utilization                  utilization
 =============================== ============================ ============================
 
-The planned cell counts and areas are those of release 1.3's release runs
-(runs 32 and 33). The customer's figure for the block is about 50,000
+The planned cell counts and areas are those of release 1.4's runs 57 and
+58. The customer's figure for the block is about 50,000
 cells; the key-equation element count is at the bottom of its range
 (KES_PE_COUNT 9), and the 1.0 GHz grade's synthesis at its shorter period
-adds about 1,450 cells. The starting utilization's target is 53 +-2% of the
+adds about 660 cells. The starting utilization's target is 53 +-2% of the
 core, cells and macros together.
 
 The port budgets stay the same in picoseconds, so the tone input keeps 500 ps

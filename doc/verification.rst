@@ -80,19 +80,22 @@ Coverage and mutants
 --------------------
 
 The coverage and mutant checks of the sign-off command run the testbench on the
-RTL. On the RTL of release 1.3 (commit 2b75d90), the release runs 32 (800 MHz
-grade) and 33 (1.0 GHz grade) passed all twelve runs with the figures of
-release 1.2 (1000 pairs per kcycle in workload, 937 bytes per kcycle in the
-steady state and 916 in the hardest Reed-Solomon case) and reached:
+RTL. On the RTL of release 1.4, runs 57 (800 MHz grade) and 58 (1.0 GHz
+grade) passed all twelve runs with the figures of release 1.2 (1000 pairs
+per kcycle in workload, 937 bytes per kcycle in the steady state and 916 in
+the hardest Reed-Solomon case) and reached:
 
 =================================== =========== ===========
 figure                              bar         reached
 =================================== =========== ===========
 lines                               90%         99.6%
-branches                            90%         98.3%
+branches                            90%         98.5%
 mutants, all                        85%         29 of 30 caught
 mutants, control                    70%         19 of 20 caught
 =================================== =========== ===========
+
+Release 1.3's release runs 32 and 33 (commit 2b75d90) reached 99.6%, 98.3%,
+29 of 30 and 19 of 20.
 
 Runs 26 and 27, the same checks on the RTL of release 1.2 with the main
 testbench of commit b395d37, reached 99.6%, 98.6%, 29 of 30 and 19 of 20
@@ -242,6 +245,50 @@ After the revision the draws catch 29, 29, 28, 26, 28, 27 and 27 of 30 and
 19, 19, 19, 20, 19, 17 and 17 of 20 (default, then seeds 1 to 6), so every
 draw passes both bars.
 
+Release 1.4
+-----------
+
+Each of release 1.4's four repairs has a test in an existing run that fails
+on the RTL before the repairs (commit cd3e601) and passes after them:
+rs_errors (words whose locator has a lower degree than its length, at R =
+2, 4 and 6), reset_pkt and reset_core (pulses that hold no clock edge),
+reset_core and apb_collisions (rst_core_n swept across refused, failing and
+table accesses) and apb_collisions (rst_core_n 20 to 40 ps from clk_core
+edges, with the bit-table macro model's setup and hold check). The model
+check failed the first repair of the bit-table enables, whose lookup term
+still passed through the pin (RTL of 263d6fb: "table row of line 3, tone 0,
+reads 99999999 after rst_core_n fell 40 ps before a clk_core edge during
+lookups"). ``tb/README.rst`` gives each test, and the run record
+release_1_4 the runs. The control survivor of release 1.3.1's bench on the
+repaired RTL, the acknowledge's condition in config_regs inverted, is caught
+by the reset tests.
+
+The default draw and the draws with seeds 1 to 6 were drawn again on the
+RTL of commit 1bcfb75 (runs 57, 58 and 59 to 64):
+
+======= ================ ================
+draw    release 1.3.1    release 1.4
+======= ================ ================
+default 29 / 19          29 / 19
+seed 1  29 / 19          29 / 19
+seed 2  28 / 19          28 / 19
+seed 3  26 / 20          26 / 20
+seed 4  28 / 19          28 / 19
+seed 5  27 / 17          27 / 16
+seed 6  27 / 17          28 / 17
+======= ================ ================
+
+Every draw passes both bars (26 of 30 and 14 of 20). The survivors are
+release 1.3.1's, at their new numbers and lines, and one new one in seed 5:
+test_mode dropped from reset_now_n, which acts only with test_mode high,
+which no run drives (``tb/pending``). Eleven of the drawn mutants fall on
+lines that release 1.4 changed (``git diff -U0 dc03b35 1bcfb75 -- rtl``, 64
+lines): eight are caught (one_data_byte, rs_errors and apb_collisions),
+the test_mode mutant and the slave's answer without its access term
+(apb_slave.sv 61, a reason in ``tb/pending``) survive, and one is set aside
+by the command's rule. The command draws from each expression's own text,
+so the 26 changed lines of config_regs drew only one mutant.
+
 The first ECO (release 1.3.1)
 -----------------------------
 
@@ -267,10 +314,9 @@ register by register, and the rtl check proved it equal to the patched RTL,
 with 10 and 74 of 30,528 compare points resting on random cycles
 (runs/eco1.rst).
 
-CI runs the 800 MHz ECO configuration's lock, design and bench checks on
-every landing, after the function checks of the base. The RTL is one for
-both grades, so the 1.0 GHz ECO configuration's function checks run only in
-its sign-off.
+Until release 1.4, CI ran the 800 MHz ECO configuration's lock, design and
+bench checks on every landing; release 1.4 builds no ECO level, and the
+ECO's configurations run with the Makefile of commit 6dd8267.
 
 Not checked
 -----------

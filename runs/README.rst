@@ -8,7 +8,7 @@ RTL of release 1.1 (52,701 cells), runs 19 to 25 the 1.0 GHz grade and
 the RTL of release 1.2 (runs 19 and 20 the release 1.1 RTL at 1000 ps),
 runs 28 to 37 the area recovery of release 1.3, runs 38 to 41 the first
 ECO (release 1.3.1), runs 42 to 53 the revision of release 1.3.1's
-specification and testbench, and runs 54 to 56 the repairs of release 1.4. Setup is
+specification and testbench, and runs 54 to 64 the repairs of release 1.4. Setup is
 taken at the slow corner and hold at the slow and the fast corner, both for
 clk_core, the clock with the least slack. Trial global routes time ideal
 clocks on the global routes. The flow's stages time propagated clocks, with
@@ -125,9 +125,22 @@ run change                               stage reached     setup WNS setup TNS h
     one-line byte rate, APB time
 55  release 1.4, 800 MHz, new layout     SIGNOFF FAIL      +69 ps    0         +10 ps    0            0            22,648  release_1_4
     by make signoff-level, clone of      (record only)
-    0bff4b9 (RTL of 263d6fb), the
+    0bff4b9 (RTL of 263d6fb)
 56  release 1.4, 1.0 GHz, as run 55      SIGNOFF FAIL      +23 ps    0         +8 ps     0            0            22,800  release_1_4
                                          (record only)
+57  release 1.4, 800 MHz: make all on a  SIGNOFF PASS      +73 ps    0         +9 ps     0            0            22,722  release_1_4
+    clone of dcc10c6, signoff-level      (record), release
+    RECORD=1 at 151f739, release run     run
+    at 1bcfb75
+58  release 1.4, 1.0 GHz, as run 57      SIGNOFF PASS      +43 ps    0         +8 ps     0            0            22,733  release_1_4
+                                         (record), release
+                                         run
+59  mutant draw, seed 1, on 1bcfb75      29/30, 19/20      -         -         -         -            -            -       release_1_4
+60  the same, seed 2                     28/30, 19/20      -         -         -         -            -            -       release_1_4
+61  the same, seed 3                     26/30, 20/20      -         -         -         -            -            -       release_1_4
+62  the same, seed 4                     28/30, 19/20      -         -         -         -            -            -       release_1_4
+63  the same, seed 5                     27/30, 16/20      -         -         -         -            -            -       release_1_4
+64  the same, seed 6                     28/30, 17/20      -         -         -         -            -            -       release_1_4
 === ==================================== ================= ========= ========= ========= ============ ============ ======= ==================
 
 Runs 42 to 53 revise the specification and the testbench of release 1.3.1
