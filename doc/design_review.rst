@@ -499,7 +499,8 @@ the plan was changed for each.
      - serious
      - The workload run's stimulus stays exactly as it was, and power and IR
        drop are among the figures that must not move.
-     - the record check of all four levels in ``make signoff``
+     - the record check of all four levels in ``make signoff`` (Makefile of
+       commit 6dd8267)
    * - V3
      - The start checksums were attributed to the wrong runs. They hold
        release 1.3's base DEF and netlist (runs 32 and 33), so renewing them
@@ -509,6 +510,7 @@ the plan was changed for each.
      - The start checksum files stay unchanged, and only the ECO outputs must
        match runs 40 and 41.
      - the ECO stage starting in ``make signoff`` from a fresh clone
+       (Makefile of commit 6dd8267)
 
 The review also set the testbench's total time as a limit, since the twelve
 runs read close to 40 s beside CI's other chains.

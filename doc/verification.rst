@@ -293,7 +293,7 @@ The first ECO (release 1.3.1)
 -----------------------------
 
 The ECO levels run the same checks on the patched copies that ``make
-eco-copy`` writes: rtl/config_regs.sv with the ID D0FEC131, and the
+eco-copy`` writes with the Makefile of commit 6dd8267: rtl/config_regs.sv with the ID D0FEC131, and the
 testbench with the expected ID and a write to the read-only ID one idle
 pclk cycle after an ID read, whose zero response the bench's APB master
 checks like every write's. Release 1.3.1 left the base testbench unchanged.
