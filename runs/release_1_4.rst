@@ -134,6 +134,12 @@ inside an access would tell it apart; none is in the bench yet.
 Runs 57 and 58: the release layouts and sign-off
 ------------------------------------------------
 
+CI on commit dcc10c6 failed its function step: the sign-off command's
+mutant check builds black boxes of the macro models from their text, took
+the new model's message "input changed ..." for a port declaration, and
+Yosys failed on the boxes ("syntax error, unexpected '%'"). Commit 151f739
+rewords the message ("a pin changed"), and the mutant check then passed.
+
 Fresh clones of commit dcc10c6 (the RTL of 9556fad) with an empty build
 folder, one for each grade, side by side: ``make all GRADE=800|1g
 THREADS=7`` laid out each grade in about 6 minutes. The clones were then
