@@ -75,8 +75,8 @@ flags the word as uncorrectable and passes it as received. A word with more
 than T errors can therefore come out corrected to another codeword, and the
 RTL must give the same result. The model finds the codeword with the
 Berlekamp-Massey algorithm, a Chien search over the N sent positions and
-Forney's formula, and declares a failure when the locator's degree exceeds T
-or the number of its roots among the sent positions differs from its degree.
+Forney's formula, and declares a failure when the locator's length L exceeds
+T, its degree is not L, or it has other than L roots among the sent positions.
 
 Step counting and block alignment
 ---------------------------------
