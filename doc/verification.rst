@@ -225,7 +225,7 @@ runs, each seen caught in a rerun of its draw (runs 43 to 49):
   of lines alone in the pipeline whose LINE_BUSY bits must fall, a line
   enabled again from an empty residue, and a 2-pair symbol sent into the idle
   block;
-* rs_errors: single-bit SECDED injections in five data bits with
+* rs_errors: single-bit SECDED injections, bit 10 among them, with
   RS_CORRECTED at zero, SECDED_DOUBLE read after a double-bit injection, an
   N = 255 line at R = 16 with the first error of each codeword in its last
   check byte, and RS_CORRECTED read just before the first correction;
@@ -288,6 +288,34 @@ the test_mode mutant and the slave's answer without its access term
 (apb_slave.sv 61, a reason in ``tb/pending``) survive, and one is set aside
 by the command's rule. The command draws from each expression's own text,
 so the 26 changed lines of config_regs drew only one mutant.
+
+SECDED check bits
+-----------------
+
+The decoder recomputes the check bits of each word it reads with the
+encoder's own module (secded_decoder holds a secded_encoder), so a change to
+the encoder's matrix changes the stored check bits and the decoder's
+expectation alike. A clean word then decodes to its data, and on traffic
+without injected errors no output can show the change. An injected
+single-bit error can: with one data bit's column changed, an error in that
+bit gives the syndrome of the new column, and the decoder flips another data
+bit, flips none (a check bit's position, or zero with odd parity) or counts a
+double error (a position above 38). The codeword then reaches the
+Reed-Solomon decoder with a wrong byte, which it corrects and counts in
+RS_CORRECTED, or SECDED_CORRECTED stays at zero.
+
+rs_errors therefore arms one single-bit injection in each of the 39 bits of
+a word in turn and reads SECDED_CORRECTED (1 to 4) and RS_CORRECTED (zero)
+1500 cycles after each arming. On the RTL with COVER5 = 32'hFC00_0001 in
+secded_encoder (data bit 0 also in check bit 5, so that its column is 35,
+that of data bit 28), rs_errors fails with "RS_CORRECTED is 1 after a
+single-bit injection in bit 0" and the other eleven runs pass (run 66),
+where the earlier bench, with injections in data bits 8, 10, 22, 27 and 31
+only, passed every run (run 67). On
+the RTL of this tree every run passes, SECDED_CORRECTED 4 after each
+injection (run 65). Other changes to the matrix were not run; the reasoning
+above is what says that the sweep shows a change to any one data bit's
+column.
 
 The first ECO (release 1.3.1)
 -----------------------------

@@ -117,8 +117,8 @@ default 97c   bit_packer 139, step_real stuck 1  reason                         
 2       2     config_regs 286, read clear        rs_errors: RS_CORRECTED read last     caught
               inverted                           before the first correction
 2       3     slicer 66, bit 4 of a sign compare reason                                survived
-2       15    secded_decoder 24, flip[10]        rs_errors: single-bit injections in   caught
-                                                 bits 8, 10, 22, 27 and 31
+2       15    secded_decoder 24, flip[10]        rs_errors: single-bit injection in    caught
+                                                 bit 10
 2       27    trellis_back 39, step_count bit 7  reason                                survived
 2       96c   config_regs 432, SECDED_DOUBLE     rs_errors: SECDED_DOUBLE 1 to 4       caught
               bit 9
