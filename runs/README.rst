@@ -8,7 +8,7 @@ RTL of release 1.1 (52,701 cells), runs 19 to 25 the 1.0 GHz grade and
 the RTL of release 1.2 (runs 19 and 20 the release 1.1 RTL at 1000 ps),
 runs 28 to 37 the area recovery of release 1.3, runs 38 to 41 the first
 ECO (release 1.3.1), runs 42 to 53 the revision of release 1.3.1's
-specification and testbench, runs 54 to 64 the repairs of release 1.4, and runs 65 to 67 the
+specification and testbench, runs 54 to 64 the repairs of release 1.4, and runs 65 to 69 the
 SECDED injection in every bit of a word. Setup is
 taken at the slow corner and hold at the slow and the fast corner, both for
 clk_core, the clock with the least slack. Trial global routes time ideal
@@ -148,6 +148,9 @@ run change                               stage reached     setup WNS setup TNS h
     32'hFC00_0001 in secded_encoder
 67  bench on 70b3ac5 with the change     PASS (the change  -         -         -         -            -            -       secded_injection
     of run 66                            not seen)
+68  gatesim on make all GRADE=800 of     PASS              -         -         -         -            -            -       secded_injection
+    a clone of d75505f
+69  the same, GRADE=1g                   PASS              -         -         -         -            -            -       secded_injection
 === ==================================== ================= ========= ========= ========= ============ ============ ======= ==================
 
 Runs 42 to 53 revise the specification and the testbench of release 1.3.1
@@ -207,11 +210,12 @@ runs/byte_rate.rst traces the byte rate of the testbench's sustained_load
 run (937 and 916 bytes per kcycle) to the deinterleaver, with a cycle budget
 from probe runs of the release 1.2 RTL.
 
-runs/secded_injection.rst records runs 65 to 67: the sign-off command's
+runs/secded_injection.rst records runs 65 to 69: the sign-off command's
 function checks on the bench that injects a single-bit SECDED error in each
 of the 39 bits of a word, its bench check on the RTL with one column of the
-SECDED matrix changed, which rs_errors fails, and the earlier bench's check
-on that RTL, which passes. They made no layout.
+SECDED matrix changed, which rs_errors fails, the earlier bench's check on
+that RTL, which passes, and the gate-level check of the new bench on both
+grades' netlists, laid out again by make for it.
 
 runs/testbench.rst records runs 26 (800 MHz grade) and 27 (1.0 GHz grade):
 the sign-off command's design, bench, coverage and mutant checks alone, on

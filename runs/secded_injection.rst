@@ -1,12 +1,13 @@
 SECDED injection in every bit of a word
 =======================================
 
-Runs 65 to 67 check the rs_errors run of the bench, which from commit
+Runs 65 to 69 check the rs_errors run of the bench, which from commit
 e161655 arms one single-bit SECDED injection in each of the 39 bits of a word
 in turn (data bits 0 to 31, check bits 0 to 6) and reads SECDED_CORRECTED
 and RS_CORRECTED 1500 cycles after each arming. The reason for the sweep is
 in the verification document, SECDED check bits. No RTL and no layout
-changed, and neither run made a layout.
+changed. Runs 65 to 67 made no layout; runs 68 and 69 laid out both grades
+again to run the gate-level check on the new bench.
 
 Run 65
 ------
@@ -73,3 +74,23 @@ same change to COVER5. Every run passes, so that bench did not show it:
    PASS  bench        19 of 19 items passed, 80 s
    single-bit injections: SECDED_CORRECTED 20
    BENCH PASS
+
+Runs 68 and 69
+--------------
+
+The gate-level check alone (``signoff run signoff/LEVEL.toml --only
+gatesim -j 7``), which runs every bench run on the synthesized and the
+final netlist from three random starts and from all ones, on layouts made
+by ``make all GRADE=800 THREADS=7`` (run 68) and ``make all GRADE=1g
+THREADS=7`` (run 69) on clean clones of d75505f with build/ empty. Only
+this check was run on these layouts; they were not compared with the
+databases of runs 57 and 58.
+
+.. code-block:: text
+
+   run 68  PASS  gatesim      24 of 24 items passed, 620 s
+   run 69  PASS  gatesim      24 of 24 items passed, 616 s
+
+Every rs_errors run on a netlist printed "single-bit injections in bits 0
+to 38: SECDED_CORRECTED 4 to 4 after each" and BENCH PASS, in 21 to 55 s of
+wall time each, with seven runs side by side.
